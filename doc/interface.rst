@@ -387,7 +387,9 @@ Every level has a wrapper serial port in the style of IEEE 1500 with a two-bit i
 register (WIR), a one-bit bypass register and a BIST result register. At the top the serial
 path runs from ``wsp_wsi`` through the top's own register, then through slices 0, 1, 2 and 3,
 to ``wsp_wso``. With ``wsp_selectwir`` high the five instruction registers form one path of
-ten bits. The control signals act at the rising edge of ``wrck``. Capture loads the selected
+ten bits. The control signals act at the rising edge of ``wrck``. ``wsp_wso`` shows bit 0 of
+the register that was selected at the previous rising edge, so a shift sequence starts one
+edge after ``wsp_selectwir`` takes its value (a capture cycle serves). Capture loads the selected
 register, shift moves it one bit towards ``wso`` (from the most significant bit end at
 ``wsi``), and update copies the instruction shift register into the active instruction.
 
@@ -476,14 +478,14 @@ slice port             dir    width   function
 ``own_valid``          out    1       ownership request of a flip
 ``own_line``           out    28
 ``own_entry``          out    6       tracker entry
-``own_credit``         in     1       one slot of the top's ownership buffer freed (2 slots)
+``own_credit``         in     1       one slot of the top's ownership buffer freed (4 slots)
 ``done_rsp_valid``     in     1       a request of this entry was answered clean
 ``done_rsp_entry``     in     6
 ``done_wb_valid``      in     1       a dirty line of this entry was written back
 ``done_wb_entry``      in     6
 ``cmd_valid``          out    1       memory command
 ``cmd``                out    64
-``cmd_credit``         in     1       one slot of the top's memory port buffer freed (4 slots)
+``cmd_credit``         in     1       one slot of the top's memory port buffer freed (6 slots)
 ``flip_done``          out    1       a flip wrote its bias (one cycle)
 ``ready``              out    1       the slice is out of reset and its bias table is clear
 ``idle``               out    1       no request, snoop, held request or flip anywhere in the slice

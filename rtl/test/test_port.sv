@@ -27,6 +27,7 @@ module test_port #(
   logic [1:0]             wir_active;
   logic                   mbist_active;
   logic                   bypass;
+  logic                   select_wir;
   logic [RESULT_BITS-1:0] result_shift;
 
   reset_sync u_reset_sync (
@@ -84,9 +85,18 @@ module test_port #(
     end
   end
 
+  // The output select is registered, so wsp_wso leaves a register path and the port keeps its
+  // 10 ns budgets on both sides. A shift sequence must start one edge after the selection.
+  always_ff @(posedge wrck) begin
+    if (!rst_n)
+      select_wir <= 1'b0;
+    else
+      select_wir <= wsp_selectwir;
+  end
+
   // Serial output
   always_comb begin
-    if (wsp_selectwir)
+    if (select_wir)
       wsp_wso = wir_shift[0];
     else if (mbist_active)
       wsp_wso = result_shift[0];

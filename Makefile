@@ -1,0 +1,109 @@
+# Margarite-DCOH build
+# The tools are bound in tools/tools.mk, the layout stages come from flow/stages.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+.SECONDARY:
+
+THREADS ?= 4
+BUILD ?= $(CURDIR)/build
+LEVELS := dcoh_slice dcoh_top
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Flavours in use. The first one gives the flops.
+VT_LIST ?= RVT LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+kit_libs = $(foreach vt,$(VT_LIST), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_LIST),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Cells barred everywhere: the platform's small and scan cells, and DFFHQx4, which has no
+# scan twin. Synthesis also leaves the flops of the other flavours alone and keeps the
+# clock gates that the RTL places.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+OTHER_FLOPS := $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)), \
+  DFF*_ASAP7_75t_$(call vt_tag,$(vt)) DHL*_ASAP7_75t_$(call vt_tag,$(vt)) DLL*_ASAP7_75t_$(call vt_tag,$(vt)))
+SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE_CELLS)) $(OTHER_FLOPS)
+SLVT_LIMIT := 32
+
+# Cells with no function: taps, fill and decaps
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*
+
+# macros
+MACROS_dcoh_slice := fakeram_256x64 fakeregfile_128x64
+MACROS_dcoh_top := fakeram7_64x256
+MACRO_LIBS_dcoh_slice := $(foreach macro,$(MACROS_dcoh_slice),$(KIT_LIB_DIR)/$(macro).lib)
+MACRO_LIBS_dcoh_top := $(foreach macro,$(MACROS_dcoh_top),$(KIT_LIB_DIR)/$(macro).lib)
+MACRO_LEFS_dcoh_slice := $(foreach macro,$(MACROS_dcoh_slice),$(KIT_LEF_DIR)/$(macro).lef)
+MACRO_LEFS_dcoh_top := $(foreach macro,$(MACROS_dcoh_top),$(KIT_LEF_DIR)/$(macro).lef)
+
+# RTL
+# Packages go first, since the sources are read as one compilation unit.
+rtl_files = $(wildcard $(addsuffix /*_pkg.sv,$(1))) \
+  $(filter-out %_pkg.sv,$(wildcard $(addsuffix /*.sv,$(1))))
+RTL_FILES_dcoh_slice = $(call rtl_files,rtl/common rtl/test rtl/slice)
+RTL_FILES_dcoh_top = $(call rtl_files,rtl/common rtl/test rtl/slice rtl/top)
+PARAMETERS_dcoh_slice ?=
+PARAMETERS_dcoh_top ?=
+CLOCKS_dcoh_slice := clk wrck
+CLOCKS_dcoh_top := clk csr_clk wrck
+
+# The top is built around the hardened slice, which has no timing view in synthesis. Its
+# outputs are then taken as valid at 40% of the period and its inputs as due at 60%, and
+# layout times those paths by the slice's own views.
+BLACKBOXES_dcoh_slice :=
+BLACKBOXES_dcoh_top := dcoh_slice
+
+export PLATFORM_DIR VT_LIST DONT_USE_CELLS SLVT_LIMIT
+
+include tools/tools.mk
+-include flow/stages.mk
+
+# synthesis
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+
+# equivalence
+.PHONY: equiv
+equiv: equiv-dcoh_slice
+
+# CI: the slice through placement, its checks, and its equivalence to the RTL
+.PHONY: ci
+ci:
+	$(MAKE) synth-dcoh_slice
+	$(MAKE) place-dcoh_slice
+	$(MAKE) check-place-dcoh_slice
+	$(MAKE) check-floorplan-dcoh_slice
+	$(MAKE) equiv-dcoh_slice
+
+# protocol models
+.PHONY: model
+model:
+	$(MAKE) -C murphi
+
+# sign-off of every level from a clean build
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS))
+signoff-dcoh_top: signoff-dcoh_slice
+$(addprefix signoff-,$(LEVELS)): signoff-%: place-%
+	signoff run signoff/$*.toml
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
