@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone. Each finding
+had to be shown with a concrete case worked through the plan step by step, and the plan was
+fixed for every finding. Rows R1 to R10 are that review's findings. Rows C1 to C5 are cases
+found by a second reading of the plan, and the specification now handles each of them. A
+finding is high when the case loses or corrupts data, hangs, or misses a target, and medium
+when it costs performance or margin only.
+
+Each row names the run or check that covers it. The runs are the top-level testbench's
+(``+test=NAME``), and the models are the Murphi models in ``murphi/``. The table is kept up to
+date as runs are added or change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A port streams lines 0, 1 and 2 of one device-bias granule into one slice, one a cycle.
+       Line 1 matches line 0 while line 0 is still in the lookup, but line 0 goes to memory
+       without a tracker entry, so line 1 has nothing to join and hangs.
+     - high
+     - A request that matches an older request in the lookup takes that request's outcome at
+       the decision stage. It goes to memory behind it, or joins the entry that it allocates.
+     - ``murphi/lookup_pipeline.m``, ``stream``, ``latency``
+   * - R2
+     - With a flip in each slice and the recall buffer streaming, write-backs also used the
+       memory command channel. Each port then needed more than one command a cycle, and the
+       agent could take at most 3.5 requests a cycle.
+     - high
+     - Each memory port has a write-back channel with its own credits. The controller orders
+       a command behind an earlier write-back to the same line, and the testbench's memory
+       model enforces that.
+     - ``workload``, ``order``
+   * - R3
+     - While a flip releases its list, a new request matches the entry one cycle before the
+       last held request leaves. The entry looks empty and is freed, the new request lands on
+       a free or reused entry, and a later request to the granule overtakes it.
+     - high
+     - An entry is freed only when its list is empty and no request in the lookup has matched
+       it.
+     - ``murphi/lookup_pipeline.m``, ``stream``
+   * - R4
+     - The slice reported a full queue with a ready signal that reached the top two edges
+       later. By then three to five more requests were in the crossbar and the lookup with no
+       slot. A full tracker and a memory port without credits left the same gap.
+     - high
+     - The crossbar sends against the slice's input credits, the slice takes a request into
+       the lookup only under the intake rule, and commands go to the memory port against its
+       buffer credits.
+     - ``full``
+   * - R5
+     - A port streams into one host-bias granule. The 128 queue slots fill within 128 cycles
+       while the flip takes at least 2,048, so the slice stops taking requests from every
+       port.
+     - medium
+     - None. The slice cannot tell which requests will be held before their lookup, and a
+       retry path back through the crossbar costs more than the case. The specification
+       states the stop, the per-slice queues keep the other slices flowing, and the sustained
+       run holds fewer than 128 requests in a slice.
+     - ``full``, which reports how long the slice stopped
+   * - R6
+     - With only one skid register per port, a request waiting for a busy slice blocks the
+       port's requests to idle slices, which holds four ports with random slices near 2.6
+       requests a cycle.
+     - medium
+     - Each port has a two-entry queue for each slice behind its skid register, and each
+       slice has a round-robin arbiter among the ports that hold a request for it.
+     - ``workload``, ``random``
+   * - R7
+     - After March C- has written ones through a bias word, its granules read as device
+       bias, so a request to a granule whose line the host holds dirty reads stale memory. A
+       ``wrstn`` in mid-March skipped the clear, and a flip's dirty data could land in recall
+       SRAMs under test.
+     - high
+     - March starts only when the level is idle (see C3), and the bias table is cleared on
+       every exit from BIST, including ``wrstn`` and a change of instruction. The ports reopen
+       only after the clear.
+     - ``bist``
+   * - R8
+     - A core reset with 5 of 8 memory credits outstanding left a counter that either
+       overflowed the controller or lost three credits for good. A host response sent before
+       the reset named a recall entry that a new flip had reused, so its data landed on
+       another line.
+     - high
+     - Credit counters start at zero and ``mc_credit_init`` asks for credits. Link tags carry
+       an epoch bit that flips at every core reset, and old-epoch or free-entry messages are
+       dropped and counted. The host link's coherence state is reset with the core.
+     - ``core_reset``
+   * - R9
+     - The top has flops on ``clk``, ``csr_clk`` and ``wrck``, and each slice on ``clk`` and
+       ``wrck``. Chains that never mix clocks need several scan ports per level, and the plan
+       gave one.
+     - high
+     - Chains are stitched by clock domain, each with its own ``scan_in`` and ``scan_out``
+       bit, 19 at the top. The specification states their counts.
+     - scan shift simulation on the final netlists
+   * - R10
+     - The core tree at the top is balanced to the slices' registers (about 250 ps), while
+       the register block's own tree has 60 to 100 ps. Every path between ``clk`` and
+       ``csr_clk`` then carries 150 to 200 ps of skew, which costs hold buffers at the fast
+       corner and setup margin at the slow one.
+     - medium
+     - The ``csr_clk`` tree is built to the core tree's insertion delay at the top's
+       registers.
+     - skew script, flat timing
+   * - C1
+     - A snoop of a line that the flip has already counted as done is answered during the
+       flip, so the host owns the line again. The flip still completes and writes device bias
+       while the host may hold the line.
+     - high
+     - The snoop causes one more ownership request for the line, sent after the host has
+       accepted the answer, and the flip waits for it. A snoop after the flip returns the
+       granule to host bias.
+     - ``flips``, ``murphi/flip_messages.m``
+   * - C2
+     - The intake rule asked for one free tracker entry, while several requests already in
+       the lookup could each reach the decision stage with host bias and no match. The last
+       of them found no entry.
+     - high
+     - Intake rule (b): the free entries must outnumber the requests already in the lookup,
+       so every request that reaches the decision stage finds an entry.
+     - ``full``, ``murphi/lookup_pipeline.m``
+   * - C3
+     - A BIST request arrived during a flip. The BIST state closed the host ports, so the
+       flip's responses could not arrive, the level never became idle, and the agent hung.
+     - high
+     - The BIST state closes only the accelerator intake and lets accepted work finish with
+       the host and memory channels running. It then closes the other ports and runs March.
+     - ``bist``
+   * - C4
+     - The host sent a dirty response and then a snoop of the same line before the line's
+       data. The snoop was answered at once, so the host could read memory before the data
+       were written back.
+     - high
+     - A snoop's answer waits while any recall entry holds the line, from its ownership
+       request until the line is done.
+     - ``flips``, ``order``, ``murphi/flip_messages.m``
+   * - C5
+     - A core reset between the two beats of a write-back left the memory controller waiting
+       for beat 1, and the credits that it granted at the restart were undefined.
+     - high
+     - ``mc_credit_init`` restarts both channels of the port. The controller discards an
+       unfinished write-back and grants a credit only for each entry that is free at that
+       moment.
+     - ``core_reset``
