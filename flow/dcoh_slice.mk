@@ -1,0 +1,54 @@
+# Slice partition settings, by stage
+
+export DESIGN_NAME = dcoh_slice
+
+# Libraries
+export ASAP7_VT_LIST = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export CORE_UTILIZATION = 53
+export CORE_UTILIZATION_TOLERANCE = 2.5
+export TREE_GROWTH_MARGIN = 3
+export REPAIR_GROWTH_MARGIN = 7
+export DIE_SNAP_Y = 0.032 0.128
+export CORE_MARGIN = 0.540
+export PLACE_SITE = asap7sc7p5t
+export FLOORPLAN_TCL = $(FLOW_DIR)/slice_floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_CHANNEL = 12.096
+export MACRO_ORIENTATION = fakeram_256x64:west:MY fakeram_256x64:east:R0 fakeregfile_128x64:*:R0
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PIN_MIN_DISTANCE = 2
+export PIN_PLACEMENT_TCL = $(FLOW_DIR)/slice_pins.tcl
+export PIN_SIDES = top:*
+export CLOCK_PIN_CENTER = clk
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export M6_BAND_FRACTION = 0.3334
+
+# Scan
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_SYNC_FIRST_STAGE = */meta* *.meta*
+export SCAN_CHAINS = clk:8:0 wrck:1:8
+export SCAN_ENABLE = scan_en
+export SCAN_ORDER_BIN = 2.7
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/slice_grid.tcl
+export PDN_M5_PITCH = 5.376
+export PDN_M6_PITCH = 6.400
+export PDN_MIRROR_LAYER = M6
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.62
+export SETUP_SLACK_TARGET = -59
+

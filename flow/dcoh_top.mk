@@ -1,0 +1,57 @@
+# Top level settings, by stage
+
+export DESIGN_NAME = dcoh_top
+
+# Libraries
+export ASAP7_VT_LIST = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_ABSTRACT)/dcoh_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_ABSTRACT)/dcoh_slice_@CORNER@.lib
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export FLOORPLAN_TCL = $(FLOW_DIR)/top_floorplan.tcl
+export CORE_UTILIZATION = 55
+export CORE_UTILIZATION_TOLERANCE = 8
+export UTILIZATION_EXCLUDES = dcoh_slice
+export REPAIR_GROWTH_MARGIN = 7
+export TREE_GROWTH_MARGIN = 3
+export EDGE_MARGIN = 0.576
+export SLICE_CHANNEL = 9.984
+export RECALL_CHANNEL = 8.064
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ORIENTATION = dcoh_slice:south:R0 dcoh_slice:north:MX fakeram7_64x256:west:MY fakeram7_64x256:east:R0
+export PIN_PLACEMENT_TCL = $(FLOW_DIR)/top_pins.tcl
+export PIN_SIDES = left:acc_* right:h2d_* right:d2h_* bottom:*
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+export PIN_MIN_DISTANCE = 1
+export CLOCK_PIN_CENTER = clk
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# Scan
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_SYNC_FIRST_STAGE = */meta* *.meta*
+export SCAN_CHAINS = clk:8:0 csr_clk:1:8 wrck:1:9
+export SCAN_ENABLE = scan_en
+export SCAN_ORDER_BIN = 2.7
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/top_grid.tcl
+export PDN_M5_PITCH = 5.376
+export PDN_M6_PITCH = 6.400
+export PDN_M7_PITCH = 10.240
+export PDN_MESH_PITCH = 25.0
+export BUMP_PITCH = 50.0
+export BUMP_PAD = 16.0
+export PDN_TRACK_BUDGET = M7 mc_*
+
+# Placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+export SETUP_SLACK_TARGET = -59

@@ -1,0 +1,46 @@
+# Technology, cells and the design, at one corner
+
+set platform $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_VT_LIST) {
+  set vt_tag [dict get {RVT R LVT L SLVT SL} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${vt_tag}_1x_220121a.lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+foreach vt $::env(ASAP7_VT_LIST) {
+  set lib_dir $platform/lib/NLDM
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+}
+
+# The SRAMs have a typical view only. A hardened block has a view for each corner, which
+# the settings name with @CORNER@.
+foreach lib $::env(ADDITIONAL_LIBS) {
+  read_liberty [string map [list @CORNER@ $corner] $lib]
+}
+
+if {[info exists ::env(LOAD_DB)]} {
+  read_db $::env(LOAD_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+  read_sdc $::env(SDC_FILE)
+}
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
