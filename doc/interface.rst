@@ -485,7 +485,7 @@ slice port             dir    width   function
 ``done_wb_entry``      in     6
 ``cmd_valid``          out    1       memory command
 ``cmd``                out    64
-``cmd_credit``         in     1       one slot of the top's memory port buffer freed (6 slots)
+``cmd_credit``         in     1       one slot of the top's memory port buffer freed (4 slots)
 ``flip_done``          out    1       a flip wrote its bias (one cycle)
 ``ready``              out    1       the slice is out of reset and its bias table is clear
 ``idle``               out    1       no request, snoop, held request or flip anywhere in the slice

@@ -107,8 +107,8 @@ with a fan-out tree and an XOR and AND tree of about nine gate levels.
 
 The three spare cycles are for wire stages that placement may ask for, such as a register on
 the crossbar's long run to the two east slices. A stage on the command path between a slice
-and its memory port would lengthen the command credit loop below, which has only two slots to
-spare, so stages are added on the request path first.
+and its memory port would lengthen the command credit loop below, which has no slot to spare,
+so stages are added on the request path only.
 
 
 Throughput
@@ -131,7 +131,7 @@ must count a captured credit in the same cycle, or the loop takes five cycles.
 loop                               slots  rate it allows
 =================================  =====  ========================================================
 crossbar to slice (``in_credit``)  8      one a cycle, with four slots to spare for stalls
-slice to memory port               6      one a cycle, with two slots to spare
+slice to memory port               4      one a cycle
 (``cmd_credit``)
 slice to ownership buffer          4      one a cycle, which a slice flipping alone can use
 (``own_credit``)

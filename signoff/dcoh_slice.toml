@@ -1,0 +1,57 @@
+# Sign-off of the slice partition. Its port budgets are the plan's (not locked).
+include = "signoff/dcoh_slice.limits.toml"
+design = "designs/dcoh_slice.json"
+
+[files]
+synth = "build/dcoh_slice/synth.v"
+def = "build/dcoh_slice/final.def"
+gds = "build/dcoh_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dcoh_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcoh_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dcoh_slice.sdc"]
+
+[[mode]]
+name = "wrapper"
+sdc = ["constraints/dcoh_slice.sdc"]
+
+# port budgets
+# Every signal port is registered on both sides of the boundary, so each side gets 40% of
+# the core period for the wire and the other side's register (plan, Slice port budgets).
+# The wrapper port and the wrapper chain get 55% of wrck.
+[[timing.port]]
+name = ["wsp_*", "scan_in[8]", "scan_out[8]"]
+modes = ["func", "bist", "wrapper"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
