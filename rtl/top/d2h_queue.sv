@@ -1,4 +1,4 @@
-// Device-to-host ownership requests. Each slice's flip requests wait in a buffer of two,
+// Device-to-host ownership requests. Each slice's flip requests wait in a buffer of four,
 // and a round-robin arbiter picks one a cycle. The request reserves a free recall entry,
 // whose number with the epoch bit becomes the request's tag, and is held in the d2h_req
 // register until the host takes it. A request is held back while a snoop of the same line
@@ -37,20 +37,22 @@ module d2h_queue (
   localparam int SLICES  = 4;
   localparam int ENTRIES = 64;
 
-  // Ownership buffers, two slots for each slice
-  logic [SLICES-1:0][1:0] buffer_count;
-  logic [SLICES-1:0]      buffer_read;
-  logic [SLICES-1:0]      buffer_write;
-  logic [27:0]            slot_line  [SLICES][2];
-  logic [5:0]             slot_entry [SLICES][2];
+  // Ownership buffers, four slots for each slice
+  localparam int SLOTS = 4;
+
+  logic [SLICES-1:0][2:0] buffer_count;
+  logic [SLICES-1:0][1:0] buffer_read;
+  logic [SLICES-1:0][1:0] buffer_write;
+  logic [27:0]            slot_line  [SLICES][SLOTS];
+  logic [5:0]             slot_entry [SLICES][SLOTS];
   logic [27:0]            head_line  [SLICES];
   logic [5:0]             head_entry [SLICES];
   logic [SLICES-1:0]      pop;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    for (genvar k = 0; k < 2; k++) begin : g_slot
+    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (own_valid[s] && (buffer_write[s] == 1'(k))) begin
+        if (own_valid[s] && (buffer_write[s] == 2'(k))) begin
           slot_line[s][k]  <= own_line[s*28 +: 28];
           slot_entry[s][k] <= own_entry[s*6 +: 6];
         end
@@ -70,11 +72,11 @@ module d2h_queue (
     end else begin
       own_credit <= pop;
       for (int s = 0; s < SLICES; s++) begin
-        buffer_count[s] <= buffer_count[s] + {1'b0, own_valid[s]} - {1'b0, pop[s]};
+        buffer_count[s] <= buffer_count[s] + 3'(own_valid[s]) - 3'(pop[s]);
         if (own_valid[s])
-          buffer_write[s] <= !buffer_write[s];
+          buffer_write[s] <= buffer_write[s] + 2'd1;
         if (pop[s])
-          buffer_read[s] <= !buffer_read[s];
+          buffer_read[s] <= buffer_read[s] + 2'd1;
       end
     end
   end
@@ -100,7 +102,7 @@ module d2h_queue (
 
   always_comb begin
     for (int s = 0; s < SLICES; s++)
-      request[s] = (buffer_count[s] != 2'd0);
+      request[s] = (buffer_count[s] != 3'd0);
   end
 
   assign out_free = !d2h_req_valid || d2h_req_ready;
