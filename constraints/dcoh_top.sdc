@@ -157,6 +157,12 @@ foreach {clock period indexes} $chains {
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max [expr {0.4 * $core_period}] $test_controls
 set_input_delay {*}$core -min 0 $test_controls
+if {$mode eq "flow"} {
+  # scan_en changes only while the clocks run at the 10 ns shift period, so the flow bounds
+  # its paths by eight core periods, into wrck registers too, which keeps the enable tree
+  # from being sized for 850 MHz. Hold is checked as usual.
+  set_max_delay [expr {8 * $core_period}] -from [get_ports scan_en]
+}
 
 # wrck and clk crossings
 # wrck is asynchronous to clk. Every crossing goes through a two-flop synchronizer, with the

@@ -337,8 +337,9 @@ Resets
 ------
 
 Each clock domain has its own reset. A reset is asserted asynchronously and released through
-a two-stage synchronizer. During the reset of a domain no port in front of that domain accepts
-a transfer, and its outputs hold valid low.
+a two-stage synchronizer. The ready outputs of a domain fall as soon as its reset is asserted,
+so no port in front of that domain accepts a transfer while it is in reset. Its valid outputs
+are registers and are low from the first clock edge of the reset on.
 
 =============  =============================================================================================
 reset alone    effect

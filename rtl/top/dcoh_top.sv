@@ -230,15 +230,17 @@ module dcoh_top (
   logic       data_ready;
   logic       ownership_valid;
 
+  // Readies fall as soon as the reset is asserted, so that no transfer is taken at the edge
+  // that resets the logic behind the port. Valids are plain registers, cleared at that edge.
   assign acc_req_ready  = xbar_ready & {4{core_rst_n}};
-  assign mc_cmd_valid   = cmd_sending & {4{core_rst_n}};
-  assign mc_wb_valid    = wb_sending & {4{core_rst_n}};
-  assign mc_credit_init = credit_init & {4{core_rst_n}};
   assign h2d_req_ready  = snoop_ready && core_rst_n;
-  assign d2h_rsp_valid  = answer_valid && core_rst_n;
   assign h2d_rsp_ready  = response_ready && core_rst_n;
   assign h2d_data_ready = data_ready && core_rst_n;
-  assign d2h_req_valid  = ownership_valid && core_rst_n;
+  assign mc_cmd_valid   = cmd_sending;
+  assign mc_wb_valid    = wb_sending;
+  assign mc_credit_init = credit_init;
+  assign d2h_rsp_valid  = answer_valid;
+  assign d2h_req_valid  = ownership_valid;
 
   // Request crossbar
   logic xbar_idle;
