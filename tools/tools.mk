@@ -21,24 +21,29 @@ EQUIV_WALL ?= 900
 # Synthesis times the func mode, with scan_en held, since the scan enable tree is built in
 # placement. An SDC command that fails (SDC-002, also a pattern that names nothing) is only
 # a warning in the tool, so the log is searched and the netlist withheld.
-.SECONDEXPANSION:
-$(BUILD)/%/synth.v: tools/synth.tcl tools/tools.mk constraints/%.sdc $$(RTL_FILES_$$*)
+synth_settings = SYNTH_TOP=$* \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_PARAMETERS="$(PARAMETERS_$*)" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+  SYNTH_FILES="$(RTL_FILES_$*)" \
+  SYNTH_SDC=constraints/$*.sdc \
+  SYNTH_SLVT_LIMIT=$(SLVT_LIMIT) \
+  SIGNOFF_MODE=func
+
+$(BUILD)/%/synth.stamp: FORCE
+	@scripts/stamp.sh $@ '$(SYNTH_TOOL) $(synth_settings)' \
+	  tools/synth.tcl constraints/$*.sdc $(RTL_FILES_$*)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis of $*, log in $(BUILD)/$*/synth/synth.log"
 	@rm -rf $(BUILD)/$*/synth
 	@mkdir -p $(BUILD)/$*/synth
-	@SYNTH_TOP=$* \
+	@$(synth_settings) \
 	SYNTH_OUT=$(BUILD)/$*/synth \
 	SYNTH_NETLIST=$(BUILD)/$*/synth/netlist.v \
 	SYNTH_THREADS=$(THREADS) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS_$*)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_PARAMETERS="$(PARAMETERS_$*)" \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
-	SYNTH_FILES="$(RTL_FILES_$*)" \
-	SYNTH_SDC=constraints/$*.sdc \
-	SYNTH_SLVT_LIMIT=$(SLVT_LIMIT) \
-	SIGNOFF_MODE=func \
 	$(SYNTH_TOOL) --run-record $(BUILD)/$*/synth/run.json tools/synth.tcl \
 	  > $(BUILD)/$*/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/synth/synth.log; exit 1; }
