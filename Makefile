@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := ci
 .SECONDARY:
+.PHONY: FORCE
+FORCE:
 
 THREADS ?= 4
 BUILD ?= $(CURDIR)/build
@@ -83,14 +85,81 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 .PHONY: equiv
 equiv: equiv-dcoh_slice
 
-# CI: the slice through placement, its checks, and its equivalence to the RTL
+# testbench and early sign-off
+# A run that leaves checks out has SIGNOFF PARTIAL as its best verdict, so any other last line
+# fails the target. Each run has its own folder, which the run empties first.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff_run = mkdir -p $(SIGNOFF_OUT); \
+  signoff run -j $(THREADS) --out $(SIGNOFF_OUT)/$(2) $(1) | tee $(SIGNOFF_OUT)/$(2).log; \
+  tail -n 1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PARTIAL' \
+  || { echo "sign-off in $(SIGNOFF_OUT)/$(2): no SIGNOFF PARTIAL"; exit 1; }
+
+.PHONY: bench early-dcoh_slice early-dcoh_top
+BENCH_CHECKS := lock,design,bench
+bench:
+	@$(call signoff_run,signoff/dcoh_top.toml --only $(BENCH_CHECKS),ci_top)
+
+early-dcoh_slice: $(BUILD)/dcoh_slice/place.odb
+	@$(call signoff_run,signoff/dcoh_slice.toml --early $(BUILD)/dcoh_slice/place.def,ci_slice.early)
+
+early-dcoh_top: $(BUILD)/dcoh_top/synth.v
+	@$(call signoff_run,signoff/dcoh_top.toml --early $<,ci_top.early)
+
+# tools that CI takes from the machine image, since they cannot be installed
+.PHONY: check-machine
+check-machine:
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) signoff verilator; do \
+	  command -v $$command > /dev/null \
+	  || { echo "$$command is missing: it comes with the machine image, and CI cannot install it"; exit 1; }; \
+	done
+	@[ -d $(PLATFORM_DIR) ] || { echo "the ASAP7 platform is missing at $(PLATFORM_DIR)"; exit 1; }
+
+# CI
+# A step is not run when the step it needs has failed. CI never places the top, so the top's
+# floorplan is checked only where the build folder already holds a placed top, which is first
+# brought up to date.
+CI_STEPS := bench synth-dcoh_slice floorplan-dcoh_slice pdn-dcoh_slice place-dcoh_slice \
+  check-place-dcoh_slice check-floorplan-dcoh_slice check-floorplan-dcoh_top equiv-dcoh_slice \
+  early-dcoh_slice synth-dcoh_top early-dcoh_top
+needs.floorplan-dcoh_slice := synth-dcoh_slice
+needs.pdn-dcoh_slice := floorplan-dcoh_slice
+needs.place-dcoh_slice := pdn-dcoh_slice
+needs.check-place-dcoh_slice := place-dcoh_slice
+needs.check-floorplan-dcoh_slice := place-dcoh_slice
+needs.check-floorplan-dcoh_top := place-dcoh_slice
+needs.equiv-dcoh_slice := place-dcoh_slice
+needs.early-dcoh_slice := place-dcoh_slice
+needs.early-dcoh_top := synth-dcoh_top
+only_with.check-floorplan-dcoh_top := $(BUILD)/dcoh_top/place.odb
+
 .PHONY: ci
 ci:
-	$(MAKE) synth-dcoh_slice
-	$(MAKE) place-dcoh_slice
-	$(MAKE) check-place-dcoh_slice
-	$(MAKE) check-floorplan-dcoh_slice
-	$(MAKE) equiv-dcoh_slice
+	@passed=0; failed=0; failed_steps=; summary=; begin=$$(date +%s); \
+	for entry in $(foreach step,$(CI_STEPS),$(step):$(needs.$(step)):$(only_with.$(step))); do \
+	  IFS=: read -r step need only_with <<< "$$entry"; \
+	  start=$$(date +%s); \
+	  if [ -n "$$only_with" ] && [ ! -e "$$only_with" ]; then \
+	    summary+=$$(printf '%-28s left out, no %s' $$step "$${only_with#$(CURDIR)/}")$$'\n'; \
+	    continue; \
+	  elif [ -n "$$need" ] && [[ " $$failed_steps " == *" $$need "* ]]; then \
+	    result="not run"; \
+	  else \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	  fi; \
+	  if [ "$$result" = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    failed_steps="$$failed_steps $$step"; \
+	  fi; \
+	  summary+=$$(printf '%-28s %-8s %5d s' $$step "$$result" $$(( $$(date +%s) - start )))$$'\n'; \
+	done; \
+	echo; \
+	echo "CI summary, $(THREADS) threads, $$(( $$(date +%s) - begin )) s"; \
+	printf '%s' "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # protocol models
 .PHONY: model

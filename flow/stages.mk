@@ -9,10 +9,11 @@ LAYOUT_RUN ?= openroad -no_init -exit -threads $(THREADS)
 ABSTRACT_CORNERS = slow typical fast
 
 SLICE_ABSTRACT = $(LAYOUT_BUILD)/dcoh_slice/abstract
-LAYOUT_SCRIPTS = $(wildcard $(LAYOUT_FLOW_DIR)/*.tcl)
 LAYOUT_PASS = LAYOUT_BUILD=$(LAYOUT_BUILD) LAYOUT_RUN="$(LAYOUT_RUN)" THREADS=$(THREADS) \
   LAYOUT_SDC_MISSES="$(LAYOUT_SDC_MISSES)"
 layout_stage = $(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-stage $(LAYOUT_PASS) \
+  LAYOUT_LEVEL=$(1) LAYOUT_STAGE=$(2)
+layout_stamp = $(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-stamp $(LAYOUT_PASS) \
   LAYOUT_LEVEL=$(1) LAYOUT_STAGE=$(2)
 
 .PRECIOUS: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/pdn.odb $(LAYOUT_BUILD)/%/place.odb
@@ -26,24 +27,40 @@ pdn-%: $(LAYOUT_BUILD)/%/pdn.odb ;
 place-%: $(LAYOUT_BUILD)/%/place.odb ;
 abstract-dcoh_slice: $(SLICE_ABSTRACT)/dcoh_slice.lef
 
-$(LAYOUT_BUILD)/%/floorplan.odb: $(LAYOUT_BUILD)/%/synth.v $(LAYOUT_ROOT)/constraints/%.sdc \
-    $(LAYOUT_FLOW_DIR)/%.mk $(LAYOUT_SCRIPTS)
+# A stage is redone when the content of its inputs changes, as its stamp records, and not
+# for their dates. The stamp is made after the stage before, whose output it also holds.
+.PHONY: FORCE
+FORCE:
+
+$(LAYOUT_BUILD)/%/floorplan.stamp: $(LAYOUT_BUILD)/%/synth.v FORCE
+	@$(call layout_stamp,$*,floorplan)
+
+$(LAYOUT_BUILD)/%/pdn.stamp: $(LAYOUT_BUILD)/%/floorplan.odb FORCE
+	@$(call layout_stamp,$*,pdn)
+
+$(LAYOUT_BUILD)/%/place.stamp: $(LAYOUT_BUILD)/%/pdn.odb FORCE
+	@$(call layout_stamp,$*,place)
+
+$(LAYOUT_BUILD)/%/abstract.stamp: $(LAYOUT_BUILD)/%/place.odb FORCE
+	@$(call layout_stamp,$*,abstract)
+
+$(LAYOUT_BUILD)/%/floorplan.odb: $(LAYOUT_BUILD)/%/floorplan.stamp
 	@$(call layout_stage,$*,floorplan)
 
-$(LAYOUT_BUILD)/%/pdn.odb: $(LAYOUT_BUILD)/%/floorplan.odb
+$(LAYOUT_BUILD)/%/pdn.odb: $(LAYOUT_BUILD)/%/pdn.stamp
 	@$(call layout_stage,$*,pdn)
 
-$(LAYOUT_BUILD)/%/place.odb: $(LAYOUT_BUILD)/%/pdn.odb
+$(LAYOUT_BUILD)/%/place.odb: $(LAYOUT_BUILD)/%/place.stamp
 	@$(call layout_stage,$*,place)
 
 # One session for each corner's view
-$(SLICE_ABSTRACT)/dcoh_slice.lef: $(LAYOUT_BUILD)/dcoh_slice/place.odb
+$(SLICE_ABSTRACT)/dcoh_slice.lef: $(LAYOUT_BUILD)/dcoh_slice/abstract.stamp
 	@for corner in $(ABSTRACT_CORNERS); do \
 	  $(call layout_stage,dcoh_slice,abstract) CORNER=$$corner LAYOUT_LOG=abstract_$$corner || exit 1; \
 	done
 
 # The top places the hardened slice by its abstract
-$(LAYOUT_BUILD)/dcoh_top/floorplan.odb: $(SLICE_ABSTRACT)/dcoh_slice.lef
+$(addprefix $(LAYOUT_BUILD)/dcoh_top/,floorplan.stamp pdn.stamp place.stamp): $(SLICE_ABSTRACT)/dcoh_slice.lef
 
 check-floorplan-%: $(LAYOUT_BUILD)/%/place.odb
 	@$(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-check $(LAYOUT_PASS) LAYOUT_LEVEL=$*
@@ -79,6 +96,19 @@ layout-picture:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_picture.tcl \
 	  > $(BUILD_DIR)/logs/picture.log 2>&1
 	@echo "picture in $(BUILD_DIR)/place.png"
+
+# Inputs of each stage, besides the settings, constraints and macro views of its level
+floorplan_inputs = $(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOORPLAN_TCL) \
+  $(PIN_PLACEMENT_TCL)
+pdn_inputs = $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(PDN_TCL)
+place_inputs = $(BUILD_DIR)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PIN_PLACEMENT_TCL)
+abstract_inputs = $(BUILD_DIR)/place.odb $(FLOW_DIR)/abstract.tcl
+
+.PHONY: layout-stamp
+layout-stamp:
+	@cd $(LAYOUT_ROOT) && scripts/stamp.sh $(BUILD_DIR)/$(LAYOUT_STAGE).stamp '$(PLATFORM_DIR)' \
+	  $($(LAYOUT_STAGE)_inputs) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(LAYOUT_LEVEL).mk $(SDC_FILE) \
+	  $(ADDITIONAL_LEFS) $(subst @CORNER@,$(CORNER),$(ADDITIONAL_LIBS))
 
 # A stage fails on its own error and on a constraint that matches nothing
 .PHONY: layout-stage
