@@ -280,7 +280,8 @@ is stored in the request queue and sent in order later.
 Flips
 -----
 
-A flip makes a host-bias granule device-biased. It is run by the slice's flip sequencer for
+A flip makes a host-bias granule device-biased. A slice runs at most 48 flips at once, one
+for each entry of its tracker. It is run by the slice's flip sequencer for
 its tracker entry:
 
 1. Ownership requests are sent for lines 0 to 2047 of the granule, in order. Each request
@@ -288,12 +289,13 @@ its tracker entry:
    always be accepted. The recall entry's number is the request's tag.
 2. A line is done when its response was clean, or when the response was dirty and beat 1 of
    its write-back has been sent on ``mc_wb_*`` to the granule's memory port.
-3. A snoop of a line of the granule that arrives while the flip runs causes one more
-   ownership request for that line, sent after the snoop's answer has been accepted by the
-   host. This holds whether the line was already done, in flight or not yet requested,
-   because the host may otherwise take the line back after the flip has counted it.
-4. When every request of the flip is done and no snoop that matched the flip is waiting for
-   its answer or its extra request, the flip writes device bias into the granule's bit.
+3. A snoop of a line of the granule whose answer the host has not yet accepted when the
+   flip starts, or that arrives while the flip runs, causes one more ownership request for
+   that line, sent after the snoop's answer has been accepted by the host. This holds
+   whether the line was already done, in flight or not yet requested, because the host may
+   otherwise take the line back after the flip has counted it.
+4. When every request of the flip is done and no snoop of step 3 is waiting for its answer
+   or its extra request, the flip writes device bias into the granule's bit.
 5. The held requests are then released to the memory port in their order of arrival. The
    tracker entry is freed once its list is empty and no request in the lookup has matched it.
 
@@ -316,8 +318,10 @@ device bias (a finished flip included)     host bias is written into the granule
 host bias, no entry                        nothing
 =========================================  =========================================================
 
-After that decision the snoop's answer takes its place behind every earlier memory command
-of the slice. The top sends the answer on ``d2h_rsp`` once, in addition, no recall buffer
+The slice keeps every decided snoop until the top reports its answer as accepted. A flip
+that starts for the granule of such a snoop takes it over, as if it had arrived during the
+flip. After that decision the snoop's answer takes its place behind every earlier memory
+command of the slice. The top sends the answer on ``d2h_rsp`` once, in addition, no recall buffer
 entry holds the snooped line. A recall entry holds its line from the ownership request until
 the line is done. So a snoop that arrives between a dirty response and its data, or before
 the response, is answered only after the line's data has been written back.
@@ -473,8 +477,7 @@ slice port             dir    width   function
 ``snp_credit``         out    1       one snoop buffer slot freed (4 slots)
 ``snp_done_valid``     out    1       the slice has decided the snoop
 ``snp_done_id``        out    3
-``snp_done_rereq``     out    1       the snoop matched a flip, so an acknowledge is wanted
-``snp_ack_valid``      in     1       the top has sent the answer of a snoop with ``rereq``
+``snp_ack_valid``      in     1       the host has accepted the answer of a snoop
 ``snp_ack_id``         in     3
 ``own_valid``          out    1       ownership request of a flip
 ``own_line``           out    28
