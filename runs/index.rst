@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates and 35 ps setup uncertainty, ideal clocks until a tree is built. Hold,
+overflow and DRC are blank until the stages that measure them exist. Area is the placed
+cell and macro area inside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - slice, top
+     - synthesis
+     - wrck -2,098 (slice); clk +1 (top)
+     -
+     -
+     -
+     -
+     - 4,050 (slice cells)
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r02
+     - slice
+     - synthesis (sweep)
+     - clk +1 to +61
+     -
+     -
+     -
+     -
+     -
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r03
+     - slice, top
+     - placement
+     - +45.7 (slice), -78.6 (top)
+     - 0, -1,151
+     -
+     -
+     -
+     -
+     - `r03 <r03_first_placement.rst>`_
+   * - r04
+     - slice, top
+     - placement
+     - +29.9 (slice), -502.0 (top)
+     - 0, -570,658
+     -
+     -
+     -
+     - 5,257 (slice)
+     - `r04 <r04_top_placement.rst>`_
+   * - r05
+     - top
+     - placement
+     - -61.8
+     - -126.9
+     -
+     -
+     -
+     -
+     - `r04 <r04_top_placement.rst>`_
+   * - r06
+     - top
+     - placement
+     - -56.9
+     - -124.8
+     -
+     -
+     -
+     -
+     - `r04 <r04_top_placement.rst>`_
+   * - r07
+     - slice, top
+     - placement
+     - +53.7 (slice), +7.5 (top)
+     - 0, 0
+     -
+     -
+     -
+     - 5,257 (slice)
+     - `r04 <r04_top_placement.rst>`_

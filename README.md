@@ -1,0 +1,72 @@
+# Margarite-DCOH
+
+Margarite-DCOH is a device coherency agent for an accelerator's attached memory. It keeps one
+bias bit for every 128 KB granule of 16 GB and sends a request straight to memory when its
+granule is in device bias. A request to a host-bias granule starts a flip, which takes the
+host's cached lines of the granule back before the bias changes. The agent is built in ASAP7
+for 850 MHz as four hardened slices (`dcoh_slice`) around a spine (`dcoh_top`) that holds the
+request crossbar, the host link queues, the recall buffer, four memory controller ports and
+the AXI4-Lite registers.
+
+![dcoh_top after placement](doc/images/dcoh_top_place.png)
+
+The top after placement (run r07): slices 0 and 1 in the south row, slices 2 and 3 above them
+mirrored, the spine with the two recall SRAMs between the rows, memory ports on the south edge.
+
+## Targets and results
+
+The figures come from commit 7ad1c63 and the runs named in `runs/index.rst`. Nothing is
+signed off yet: no level has been through clock tree, routing or a whole sign-off run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV 5% | 1.176 ns, setup slack >= 0 | placement, ideal clocks: slice +53.7 ps, top +7.5 ps | r07 |
+| hold at FF | >= 0 | not run | |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | sign-off bench check, commit cab1a3c |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | sign-off bench check, commit cab1a3c |
+| slice utilization | 53% | 52.9% | r07 |
+| slice outline | near square, pins north, M1 to M6 | 101.152 x 101.152 um | r07 |
+| top outline, channel | channel <= 12 um, M1 to M7 | 213.472 x 282.592 um, channel 10.016 um | r07 |
+| SLVT share | <= 32% of cells | slice 2.1%, top 2.0% | r07 |
+| static IR, 1.25 x peak | <= 3% per rail (slice 0.6%, top 1.8%) | not run | |
+| cells | about 112,000 as placed | 123,297 (4 x 20,348 + 41,905) | r07 |
+
+The testbench figures are from the sign-off command's bench check, in which ten of the
+eleven runs passed (27.6 s of simulation in all). The run `+test=order` failed: it found a
+hole in the snoop rules, which the specification now closes and the RTL is being changed for. `signoff/pending` lists every open item with its figure.
+
+## Build and test
+
+The test command is
+
+    make ci THREADS=8
+
+which `.ci/run` calls. It runs the sign-off command's lock, design and bench checks, the
+slice through synthesis, floorplan, grid and placement with its floorplan and scan checks,
+the equivalence of the placed slice to its RTL, and the early sign-off of both levels. It
+closes with a count of passed and failed steps. Other targets:
+
+| target | what it makes |
+|---|---|
+| `make place` | both levels through placement, slice first, with the slice's abstract for the top |
+| `make picture-<level>` | a picture of the placed level |
+| `make model` | the two protocol models (outside CI) |
+| `make signoff` | every level from a clean checkout and the sign-off command |
+
+`build/` may be a link to a cache folder. Each stage is redone only when the content of its
+inputs changes, so a new checkout over a kept build reruns nothing.
+
+The project needs the installed sign-off command, `signoff`, which judges every level against
+`signoff/<level>.toml` and the locked limits in `signoff/<level>.limits.toml`. The tools that
+synthesize, place and route, simulate and check equivalence, their versions and which one runs
+each step are described in `tools/README.rst`. The ASAP7 platform is read from its installed
+place and never copied.
+
+## Documents
+
+- `doc/interface.rst`: the specification of every port and register, the ordering rules,
+  resets, BIST and scan.
+- `doc/plan.rst`: the implementation plan, with the floorplan, clocking, grid and the
+  derivation of sizes and margins.
+- `doc/design_review.rst`: the review findings and the runs that cover them.
+- `runs/`: the run table and a record of each run that decided something.
