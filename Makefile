@@ -176,3 +176,4 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: place-%
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+include scripts/checks.mk

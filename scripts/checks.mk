@@ -1,0 +1,226 @@
+# Own checks of the built levels
+
+# The checks read what the build holds and never rebuild a level, so a missing layout fails
+# them. Each takes the latest stage of a level that the build holds.
+CHECKS_OUT ?= $(BUILD)/checks
+LAYOUT_STAGES := final eco route cts place
+TREE_STAGES := final eco route cts
+CHECK_TIMEOUT ?= 1800
+KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
+CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir
+
+include tools/checks.mk
+
+.PHONY: checks checks-bad checks-netlists $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
+checks: $(addprefix check-,$(CHECK_NAMES))
+checks-bad: $(foreach name,$(CHECK_NAMES),check-$(name)-bad)
+
+# helpers
+# first_of gives the first file that exists, or else the last one named, whose absence the
+# check then reports. A layout script passes only when it reaches its closing line with no
+# failure, and a bad case only when its check fails with the line that the case is made for.
+first_of = $$(for file in $(1); do [ -e $$file ] && { echo $$file; exit; }; done; echo $(lastword $(1)))
+latest = $(call first_of,$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).$(2)))
+quoted = $(foreach word,$(1),'$(word)')
+corner_libs.slow = $(SLOW_LIBS)
+corner_libs.fast = $(FAST_LIBS)
+all_macro_libs = $(foreach level,$(LEVELS),$(MACRO_LIBS_$(level)))
+
+layout_check = result=0; $(1) timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) $(2) > $(3) 2>&1 || result=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|Error|NOTE|FIGURE)|: [0-9]+ passed, ' $(3) || true; \
+  [ $$result -eq 0 ] && grep -qE ': [0-9]+ passed, 0 failed$$' $(3)
+
+expect_failure = mkdir -p $(CHECKS_OUT)/bad; result=0; \
+  $(2) > $(CHECKS_OUT)/bad/$(1).log 2>&1 || result=$$?; \
+  grep -E '^(PASS|FAIL|ERROR|Error|FIGURE)' $(CHECKS_OUT)/bad/$(1).log || true; \
+  if [ $$result -ne 0 ] && grep -qE '^FAIL .*$(3)' $(CHECKS_OUT)/bad/$(1).log; then \
+    echo "check-$(1) fails on its bad case, as it must"; \
+  else \
+    echo "check-$(1) does not fail on its bad case (exit $$result), log in $(CHECKS_OUT)/bad/$(1).log"; \
+    exit 1; \
+  fi
+
+# netlists of the latest layouts, without taps and fill
+checks-netlists:
+	@$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
+	  rm -f $(CHECKS_OUT)/$(level)/netlist.v; \
+	  database=$(call latest,$(level),odb); \
+	  echo "netlist of $$database"; \
+	  EQUIV_DB=$$database EQUIV_NETLIST=$(CHECKS_OUT)/$(level)/netlist.v EQUIV_REMOVE_CELLS="$(PHYSICAL_CELLS)" \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/write_netlist.tcl > $(CHECKS_OUT)/$(level)/netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_OUT)/$(level)/netlist.log; exit 1; };)
+
+# SLVT share
+check-slvt:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/check_slvt.py \
+	  $(foreach level,$(LEVELS),--level $(level) $(call latest,$(level),def)) \
+	  --macros $(MACROS_dcoh_slice) $(MACROS_dcoh_top) --physical $(call quoted,$(PHYSICAL_CELLS)) \
+	  --limit $(SLVT_LIMIT) | tee $(CHECKS_OUT)/slvt.log
+
+check-slvt-bad:
+	@$(call expect_failure,slvt,python3 scripts/check_slvt.py --level slvt_heavy tests/cases/slvt_heavy.def \
+	  --physical $(call quoted,$(PHYSICAL_CELLS)) --limit $(SLVT_LIMIT),slvt slvt_heavy)
+
+# outline, channels and utilization
+# The floorplan check holds the placed utilization. This adds the slice's target and outline,
+# the channels between the slices and the utilization after the clock tree and routing.
+SLICE_UTILIZATION := 53
+SLICE_SQUARE_PCT := 2
+SLICE_CHANNEL_UM := 12
+utilization_lefs.dcoh_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_slice)
+utilization_lefs.dcoh_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice.lef
+utilization_limits.dcoh_slice = --target $(SLICE_UTILIZATION) --square $(SLICE_SQUARE_PCT)
+utilization_limits.dcoh_top = --channel $(SLICE_CHANNEL_UM)
+
+check-utilization:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/utilization.log
+	@status=0; \
+	$(foreach level,$(LEVELS),layout=$(call latest,$(level),def); \
+	  grown=$$([ "$${layout##*/}" = place.def ] || echo --utilization); \
+	  python3 scripts/check_utilization.py --level $(level) --def $$layout --settings flow/$(level).mk \
+	    --lef $(utilization_lefs.$(level)) $(utilization_limits.$(level)) $$grown \
+	    | tee -a $(CHECKS_OUT)/utilization.log || status=1;) \
+	exit $$status
+
+check-utilization-bad:
+	@$(call expect_failure,utilization,python3 scripts/check_utilization.py --level wide_channel \
+	  --def tests/cases/utilization_wide_channel.def --settings tests/cases/utilization_wide_channel.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) --channel $(SLICE_CHANNEL_UM),block channels)
+
+# scan shift through every chain
+SCAN_CHAINS.dcoh_slice := 9
+SCAN_CHAINS.dcoh_top := 19
+SCAN_HOLD.dcoh_slice := scan_en=1 test_mode=1 rst_n=1 wrstn=1
+SCAN_HOLD.dcoh_top := scan_en=1 test_mode=1 rst_n=1 csr_rst_n=1 wrstn=1
+scan_netlists.dcoh_slice = $(CHECKS_OUT)/dcoh_slice/netlist.v
+scan_netlists.dcoh_top = $(CHECKS_OUT)/dcoh_top/netlist.v $(CHECKS_OUT)/dcoh_slice/netlist.v
+scan_models.dcoh_slice = $(foreach macro,$(MACROS_dcoh_slice),models/$(macro).v)
+scan_models.dcoh_top = $(foreach macro,$(MACROS_dcoh_top) $(MACROS_dcoh_slice),models/$(macro).v)
+
+check-scan: checks-netlists
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/scan_shift.py --top $(level) --netlist $(scan_netlists.$(level)) \
+	  --models $(scan_models.$(level)) --kit-models $(KIT_CELL_MODELS) --chains $(SCAN_CHAINS.$(level)) \
+	  --clocks $(CLOCKS_$(level)) --set $(SCAN_HOLD.$(level)) --simulate '$(CHECK_SIMULATE)' \
+	  --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/$(level)/scan | tee $(CHECKS_OUT)/$(level)/scan.log \
+	  || status=1;) \
+	exit $$status
+
+check-scan-bad:
+	@$(call expect_failure,scan,python3 scripts/scan_shift.py --top scan_broken \
+	  --netlist tests/cases/scan_broken_chain.v --kit-models $(KIT_CELL_MODELS) --chains 2 --clocks clk \
+	  --set scan_en=1 --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/bad/scan,chain 1)
+
+# control outputs after reset, in four states
+# clk and csr_clk run phase aligned, and wrck starts apart from both.
+RESET_CLOCKS := clk:1176:1000 csr_clk:2352:1000 wrck:20000:1300
+RESET_RESETS := rst_n csr_rst_n wrstn
+RESET_HOLD := d2h_req_ready=1 d2h_rsp_ready=1 axil_bready=1 axil_rready=1
+RESET_JUDGED := *_valid *_ready mc_credit_init axil_*valid axil_*ready wsp_wso
+reset_models = $(foreach macro,$(MACROS_dcoh_top) $(MACROS_dcoh_slice),models/$(macro).v)
+reset_run = python3 scripts/reset_x.py --top dcoh_top --kind $(1) --files $(2) --kit-models $(KIT_CELL_MODELS) \
+  --clocks $(RESET_CLOCKS) --resets $(RESET_RESETS) --set $(RESET_HOLD) --judge $(call quoted,$(RESET_JUDGED)) \
+  --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/dcoh_top/reset_$(1)
+
+check-reset-x: checks-netlists
+	@status=0; \
+	$(call reset_run,rtl,$(RTL_FILES_dcoh_top) $(reset_models)) | tee $(CHECKS_OUT)/dcoh_top/reset_rtl.log \
+	  || status=1; \
+	$(call reset_run,netlist,$(scan_netlists.dcoh_top) $(reset_models)) | tee $(CHECKS_OUT)/dcoh_top/reset_netlist.log \
+	  || status=1; \
+	exit $$status
+
+check-reset-x-bad:
+	@$(call expect_failure,reset-x,python3 scripts/reset_x.py --top reset_unreset --kind rtl \
+	  --files tests/cases/reset_x_unreset.sv --clocks clk:1176:1000 --resets rst_n --judge '*_valid' '*_ready' \
+	  --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/bad/reset_x,out_valid)
+
+# clock skew and insertion delay, on a layout with its trees
+# csr_clk and clk are timed as one, so their mean insertion delays at the top's flops must
+# agree within 50 ps.
+SKEW_CORNERS := slow fast
+SKEW_BOUND := 50
+SKEW_PAIRS.dcoh_top := clk:csr_clk
+SKEW_ROOT_FANOUT := 16
+skew_libs.dcoh_slice = $(MACRO_LIBS_dcoh_slice)
+skew_libs.dcoh_top = $(MACRO_LIBS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice_$(1).lib
+skew_env = SKEW_LEVEL=$(1) SKEW_CORNER=$(2) SKEW_LIBS="$(corner_libs.$(2)) $(call skew_libs.$(1),$(2))" \
+  SKEW_SDC=constraints/$(1).sdc SKEW_PAIRS="$(SKEW_PAIRS.$(1))" SKEW_BOUND=$(SKEW_BOUND) \
+  SKEW_ROOT_FANOUT=$(SKEW_ROOT_FANOUT) SKEW_FIGURES=$(CHECKS_OUT)/$(1)/skew_$(2).tsv
+
+# A stage's own parasitics serve where the flow wrote them, and placement estimates otherwise.
+check-skew:
+	@status=0; \
+	$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
+	  database=$(call first_of,$(foreach stage,$(TREE_STAGES),$(BUILD)/$(level)/$(stage).odb)); \
+	  spef=$${database%.odb}.spef; [ -e $$spef ] || spef=; \
+	  if [ -e $$database ]; then \
+	    $(foreach corner,$(SKEW_CORNERS),{ $(call layout_check,$(call skew_env,$(level),$(corner)) \
+	      SKEW_DB=$$database SKEW_SPEF=$$spef,scripts/check_skew.tcl,$(CHECKS_OUT)/$(level)/skew_$(corner).log); } \
+	      || status=1;) \
+	  else \
+	    echo "ERROR skew $(level): none of $(addsuffix .odb,$(TREE_STAGES)) in $(BUILD)/$(level), so no clock tree"; \
+	    status=1; \
+	  fi;) \
+	exit $$status
+
+check-skew-bad:
+	@$(call expect_failure,skew,$(call skew_env,skew_late,slow) SKEW_LIBS="$(SLOW_LIBS)" \
+	  SKEW_SDC=tests/cases/skew_late_register_clock.sdc SKEW_PAIRS=clk:csr_clk SKEW_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  SKEW_DB=tests/cases/skew_late_register_clock.def SKEW_FIGURES=$(CHECKS_OUT)/bad/skew.tsv \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/check_skew.tcl,csr_clk against clk)
+
+# flat timing of the whole agent
+# Each level's netlist and parasitics come from its sign-off run, whose parasitics are named
+# by their Liberty corners, and from the final stage of its layout until that run exists.
+FLAT_CORNERS := slow fast
+FLAT_MODE := func
+FLAT_SPEF_NAME.slow := SS
+FLAT_SPEF_NAME.fast := FF
+FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/dcoh_top
+FLAT_SLICE_RUN ?= $(SIGNOFF_OUT)/dcoh_slice
+flat_pick = if [ -e $(2)/layout/final.v ]; then \
+    $(3)_netlist=$(2)/layout/final.v; $(3)_spef=$(2)/parasitics/$(FLAT_SPEF_NAME.$(4)).spef; \
+  else \
+    $(3)_netlist=$(BUILD)/$(1)/final.v; $(3)_spef=$(BUILD)/$(1)/final.spef; \
+  fi
+flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(FLAT_MODE) FLAT_REPORTS=$(CHECKS_OUT)/flat_timing \
+  FLAT_LIBS="$(corner_libs.$(1)) $(all_macro_libs)" FLAT_TOP=dcoh_top FLAT_SDC=constraints/dcoh_top.sdc \
+  FLAT_NETLIST=$$top_netlist FLAT_SPEF=$$top_spef FLAT_BLOCKS="dcoh_slice=$$slice_netlist=$$slice_spef"
+
+check-flat-timing:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_pick,dcoh_top,$(FLAT_TOP_RUN),top,$(corner)); \
+	  $(call flat_pick,dcoh_slice,$(FLAT_SLICE_RUN),slice,$(corner)); \
+	  { $(call layout_check,$(call flat_env,$(corner)),scripts/flat_timing.tcl,$(CHECKS_OUT)/flat_timing/$(corner).log); } \
+	  || status=1;) \
+	exit $$status
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_OUT)/bad/flat_timing
+	@$(call expect_failure,flat-timing,FLAT_CORNER=slow FLAT_MODE=func FLAT_REPORTS=$(CHECKS_OUT)/bad/flat_timing \
+	  FLAT_LIBS="$(SLOW_LIBS)" FLAT_TOP=long_top FLAT_SDC=tests/cases/flat_timing_long_path/top.sdc \
+	  FLAT_NETLIST=tests/cases/flat_timing_long_path/top.v FLAT_SPEF=tests/cases/flat_timing_long_path/top.spef \
+	  FLAT_BLOCKS="leaf_block=tests/cases/flat_timing_long_path/block.v=tests/cases/flat_timing_long_path/block.spef" \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/flat_timing.tcl,setup)
+
+# flat static IR drop
+# The sign-off runs give the drop of each level at peak power, in the typical corner at 0.7 V.
+FLAT_IR_SUPPLY := 0.7
+FLAT_IR_LIMIT := 2.4
+FLAT_IR_SCALE := 1.25
+FLAT_IR_SCALED_LIMIT := 3
+flat_ir = python3 scripts/flat_ir.py --top-ir $(1) --block-ir $(2) --block-instances 'g_slice\[\d\]\.u_slice' \
+  --copies 4 --supply $(FLAT_IR_SUPPLY) --limit $(FLAT_IR_LIMIT) --scale $(FLAT_IR_SCALE) \
+  --scaled-limit $(FLAT_IR_SCALED_LIMIT)
+
+check-flat-ir:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call flat_ir,$(FLAT_TOP_RUN)/ir,$(FLAT_SLICE_RUN)/ir) | tee $(CHECKS_OUT)/flat_ir.log
+
+check-flat-ir-bad:
+	@$(call expect_failure,flat-ir,$(call flat_ir,tests/cases/flat_ir_over/top,tests/cases/flat_ir_over/slice),flat ir VDD)
