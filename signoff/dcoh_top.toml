@@ -45,11 +45,41 @@ sdc = ["constraints/dcoh_top.sdc"]
 name = "wrapper"
 sdc = ["constraints/dcoh_top.sdc"]
 
+# port budgets in the test modes
+# With the core and register clocks at 10 ns, the functional ports keep the budgets that
+# the specification gives them in operation.
+[[timing.port]]
+name = "acc_*"
+modes = ["shift", "wrapper"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["h2d_*", "d2h_*"]
+modes = ["shift", "wrapper"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "mc_*"
+modes = ["shift", "wrapper"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift", "wrapper"]
+input_ns = [0.0, 1.18]
+output_ns = [0.0, 1.18]
+
+# Scan ports, test controls and the wrapper port while scan shifts get 40% of their clock.
 # drivers and loads of every port
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # scan
 [[inserted]]
