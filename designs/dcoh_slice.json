@@ -81,7 +81,7 @@
       "+test=registers",
       "+test=order"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.g_slice[0].u_slice"
   },
   "spec": "doc/interface.rst",
   "model": "tb/dcoh_ref_model.sv",

@@ -215,7 +215,9 @@ while {[llength $loads] > $fanout} {
     set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
     set name "scan_enable_tree_${level}_[expr {$start / $fanout}]"
     set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # The net takes another name than its driver, since a Verilog netlist keeps both in one
+    # name space.
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -2,10 +2,14 @@
 include = "signoff/dcoh_slice.limits.toml"
 design = "designs/dcoh_slice.json"
 
+[vars]
+# the build folder, which -D build=FOLDER points elsewhere
+build = "build"
+
 [files]
-synth = "build/dcoh_slice/synth.v"
-def = "build/dcoh_slice/final.def"
-gds = "build/dcoh_slice/final.gds"
+synth = "$build/dcoh_slice/synth.v"
+def = "$build/dcoh_slice/final.def"
+gds = "$build/dcoh_slice/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -14,6 +18,11 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# the top's recall SRAM, which the top-level bench around the slice needs
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
 
 # modes
 [[mode]]

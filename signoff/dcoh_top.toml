@@ -5,10 +5,14 @@ design = "design.json"
 # csr_clk is divided from clk by the chip's clock controller and arrives phase aligned
 related_clocks = [["clk", "csr_clk"]]
 
+[vars]
+# the build folder, which -D build=FOLDER points elsewhere
+build = "build"
+
 [files]
-synth = "build/dcoh_top/synth.v"
-def = "build/dcoh_top/final.def"
-gds = "build/dcoh_top/final.gds"
+synth = "$build/dcoh_top/synth.v"
+def = "$build/dcoh_top/final.def"
+gds = "$build/dcoh_top/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -16,9 +20,9 @@ model = ["models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "dcoh_slice"
-lef = "build/dcoh_slice/abstract/dcoh_slice.lef"
-gds = "build/dcoh_slice/final.gds"
-lib = { slow = "build/dcoh_slice/abstract/dcoh_slice_slow.lib", typical = "build/dcoh_slice/abstract/dcoh_slice_typical.lib", fast = "build/dcoh_slice/abstract/dcoh_slice_fast.lib" }
+lef = "$build/dcoh_slice/abstract/dcoh_slice.lef"
+gds = "$build/dcoh_slice/final.gds"
+lib = { slow = "$build/dcoh_slice/abstract/dcoh_slice_slow.lib", typical = "$build/dcoh_slice/abstract/dcoh_slice_typical.lib", fast = "$build/dcoh_slice/abstract/dcoh_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
