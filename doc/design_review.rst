@@ -150,3 +150,37 @@ date as runs are added or change.
        unfinished write-back and grants a credit only for each entry that is free at that
        moment.
      - ``core_reset``
+   * - M1
+     - A snoop was decided for a granule with no tracker entry, and its answer was still
+       waiting when a request started a flip of that granule. The flip's ownership request
+       for the line was answered clean, the answer then went out and the host took the line,
+       and the flip wrote device bias. Found by ``murphi/flip_messages.m`` and by the
+       ``order`` run.
+     - high
+     - The slice keeps every snoop until its answer is accepted, and a flip that starts for
+       its granule takes it over, with one more ownership request after the answer.
+     - ``order``, ``flips``, ``murphi/flip_messages.m``
+   * - M2
+     - An ownership response waited in the link across two core resets, so the one-bit epoch
+       was back at its old value and the response was taken for a new request on its tag.
+     - medium
+     - None in the agent, since a wider epoch only moves the case. The integration notes
+       require the host link to deliver or discard old-epoch messages before the core is
+       reset again.
+     - ``murphi/flip_messages.m`` (reset run)
+   * - M3
+     - An accelerator write waited in the memory controller when the host, having snooped
+       its line, returned the line dirty to a new flip. The controller ordered only commands
+       behind write-backs, so it could perform the write-back first and lose the host's data.
+     - high
+     - The controller performs the accesses to one line in the order received, across both
+       channels.
+     - ``murphi/flip_messages.m``; not yet repeated by the bench's memory model
+   * - M4
+     - A snoop one cycle behind the request that allocated its granule's entry compared with
+       the tracker before the entry existed, so the flip never got its extra ownership
+       request.
+     - high
+     - A snoop behind a request of its granule still in the lookup takes that request's
+       outcome, as a younger request does.
+     - ``murphi/lookup_pipeline.m``; not yet repeated by the bench

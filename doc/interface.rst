@@ -123,10 +123,12 @@ free at that moment. Entries that still hold earlier commands return their credi
 drain, as usual. Credits that arrive while the core domain is in reset, or before
 ``mc_credit_init``, are ignored.
 
-The controller must order a command behind every write-back to the same line whose beat 1
-it received in an earlier cycle. The agent never sends a command for a line whose granule
-has a write-back that is not yet complete (see Flips), so no other ordering between the two
-channels is needed.
+The controller must perform the accesses to one line in the order in which it received
+them, across both channels. A command goes behind every write-back of its line whose beat 1
+arrived in an earlier cycle, and a write-back goes behind every command of its line that
+arrived earlier. The second rule matters because an accelerator write can still wait in the
+controller when the host, having snooped the line, returns it dirty to a new flip. The agent
+never sends a command and a write-back of one line in the same cycle.
 
 Host link ports (east)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -326,6 +328,10 @@ entry holds the snooped line. A recall entry holds its line from the ownership r
 the line is done. So a snoop that arrives between a dirty response and its data, or before
 the response, is answered only after the line's data has been written back.
 
+A snoop behind a request of its granule that is still in the lookup takes that request's
+outcome, as a younger request does. When the older request allocates a tracker entry, the
+snoop counts as one that arrived during that flip.
+
 A granule that returns to host bias through a snoop starts a new flip at its next request.
 
 Recall buffer
@@ -362,6 +368,10 @@ reset alone    effect
                progress at any level is abandoned. A slice whose BIST was requested clears its bias table and
                then reopens. The core traffic is otherwise unaffected.
 =============  =============================================================================================
+
+The epoch is one bit, so it cannot tell a message of the last epoch from one that is two
+resets old. The host link must therefore deliver or discard every response and data beat of
+the old epoch before the core is reset again.
 
 An access in the first cycle after a reset ends is held off by the ready outputs as above.
 The first accelerator request is accepted once the bias tables are clear. The first register
