@@ -1,9 +1,10 @@
 // Bias table of a slice and its lookup pipeline. An operation enters with its word address on
 // the SRAM pins, reads the word at the next edge together with the tracker match, and is
 // decided at the edge after that, where requests go to memory, are held or take a tracker
-// entry, snoops ask for a re-request or clear the bias, and flips set it. A bias write is a
-// read-modify-write whose new word is written in the cycle after the decision, and the
-// operation right behind it reads that word through the bypass at the macro pins.
+// entry, snoops are recorded for the flip sequencer and may clear the bias, and flips set it.
+// A bias write is a read-modify-write whose new word is written in the cycle after the
+// decision, and the operation right behind it reads that word through the bypass at the
+// macro pins.
 module bias_lookup #(
   parameter int TRACKER_ENTRIES = 48
 ) (
@@ -44,6 +45,7 @@ module bias_lookup #(
 
   output logic                             bias_write_decided,
   output logic                             record_valid,
+  output logic                             record_attached,
   output logic [2:0]                       record_id,
   output logic [5:0]                       record_entry,
   output logic [10:0]                      record_line,
@@ -223,7 +225,8 @@ module bias_lookup #(
   assign release_entries = (is_bias_write && flip_ready) ? table_entries : '0;
 
   assign bias_write_decided = is_bias_write;
-  assign record_valid       = is_snoop && held;
+  assign record_valid       = is_snoop;
+  assign record_attached    = held;
   assign record_id          = lookup_payload[30:28];
   assign record_line        = lookup_payload[10:0];
 
@@ -275,7 +278,7 @@ module bias_lookup #(
     decided_bank    <= bank;
     decided_word    <= lookup_payload[27:20];
     decided_wdata   <= is_snoop ? (word & ~bit_mask) : (word | bit_mask);
-    decided_payload <= is_snoop ? {lookup_payload[63:32], held, lookup_payload[30:0]} : lookup_payload;
+    decided_payload <= lookup_payload;
   end
 
 endmodule

@@ -32,7 +32,6 @@ module dcoh_slice #(
   output logic        snp_credit,
   output logic        snp_done_valid,
   output logic [2:0]  snp_done_id,
-  output logic        snp_done_rereq,
   input  logic        snp_ack_valid,
   input  logic [2:0]  snp_ack_id,
 
@@ -131,6 +130,7 @@ module dcoh_slice #(
   logic [TRACKER_ENTRIES-1:0]          release_entries;
   logic                                bias_write_decided;
   logic                                record_valid;
+  logic                                record_attached;
   logic [2:0]                          record_id;
   logic [5:0]                          record_entry;
   logic [10:0]                         record_line;
@@ -320,8 +320,8 @@ module dcoh_slice #(
 
   // Intake
   // Requests stop as soon as a BIST is asked for. Snoops stop once the slice is idle in that
-  // state, so that March starts on an empty lookup. A snoop whose id still has a re-request
-  // queued waits for it to go out.
+  // state, so that March starts on an empty lookup. A snoop whose id still has a row in the
+  // sequencer's snoop table waits until the acknowledge or the re-request frees the row.
   assign open = !clearing && !bist_sel;
 
   assign take_bias_write = open && bias_write_valid && !bank_busy[bias_write_line[19]];
@@ -405,6 +405,7 @@ module dcoh_slice #(
     .release_entries    (release_entries),
     .bias_write_decided (bias_write_decided),
     .record_valid       (record_valid),
+    .record_attached    (record_attached),
     .record_id          (record_id),
     .record_entry       (record_entry),
     .record_line        (record_line),
@@ -430,9 +431,13 @@ module dcoh_slice #(
     .done_wb_valid      (done_wb_valid_q),
     .done_wb_entry      (done_wb_entry_q),
     .record_valid       (record_valid),
+    .record_attached    (record_attached),
     .record_id          (record_id),
     .record_entry       (record_entry),
     .record_line        (record_line),
+    .decision_granule   (lookup_granule[16:2]),
+    .allocate           (allocate),
+    .allocate_entries   (next_free),
     .snp_ack_valid      (snp_ack_valid_q),
     .snp_ack_id         (snp_ack_id_q),
     .snoop_busy         (snoop_busy),
@@ -477,7 +482,7 @@ module dcoh_slice #(
     .cmd             (cmd),
     .snp_done_valid  (snp_done_valid),
     .snp_done_id     (snp_done_id),
-    .snp_done_rereq  (snp_done_rereq)
+    .snp_done_rereq  ()
   );
 
   // Credits to the top

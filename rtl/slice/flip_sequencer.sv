@@ -1,9 +1,10 @@
 // Flip sequencer of a slice. Each flipping tracker entry sweeps lines 0 to 2047 of its
 // granule with ownership requests, one request a cycle for the whole slice, round robin over
-// the entries and against the top's ownership credits. A snoop that hit a flip queues one
-// more request for its line once the top has sent the snoop's answer, and these go ahead of
-// the sweep. When every request of a flip is done and no snoop of it is pending, the flip
-// sends its bias write into the lookup.
+// the entries and against the top's ownership credits. Every decided snoop stays in the snoop
+// table until the host has accepted its answer. A snoop attached to a flip, at its decision
+// or when a request takes an entry for its granule, queues one more request for its line once
+// the answer is accepted, and these go ahead of the sweep. When every request of a flip is
+// done and no snoop attached to it is pending, the flip sends its bias write into the lookup.
 module flip_sequencer #(
   parameter int TRACKER_ENTRIES = 48
 ) (
@@ -21,9 +22,13 @@ module flip_sequencer #(
   input  logic [5:0]                       done_wb_entry,
 
   input  logic                             record_valid,
+  input  logic                             record_attached,
   input  logic [2:0]                       record_id,
   input  logic [5:0]                       record_entry,
   input  logic [10:0]                      record_line,
+  input  logic [14:0]                      decision_granule,
+  input  logic                             allocate,
+  input  logic [TRACKER_ENTRIES-1:0]       allocate_entries,
   input  logic                             snp_ack_valid,
   input  logic [2:0]                       snp_ack_id,
   output logic [7:0]                       snoop_busy,
@@ -48,8 +53,9 @@ module flip_sequencer #(
   localparam int COUNT_BITS = 8;
 
   localparam logic [1:0] SNOOP_EMPTY  = 2'd0;
-  localparam logic [1:0] SNOOP_WAIT   = 2'd1;
-  localparam logic [1:0] SNOOP_QUEUED = 2'd2;
+  localparam logic [1:0] SNOOP_OPEN   = 2'd1;
+  localparam logic [1:0] SNOOP_WAIT   = 2'd2;
+  localparam logic [1:0] SNOOP_QUEUED = 2'd3;
 
   localparam logic [1:0] STAGE_SWEEP  = 2'd0;
   localparam logic [1:0] STAGE_REPEAT = 2'd1;
@@ -64,6 +70,7 @@ module flip_sequencer #(
   logic [7:0][1:0]                             snoop_state;
   logic [7:0][5:0]                             snoop_entry;
   logic [7:0][10:0]                            snoop_line;
+  logic [7:0][14:0]                            snoop_granule;
 
   logic [2:0]                                  own_credits;
   logic [TRACKER_ENTRIES-1:0]                  sweep_mask;
@@ -76,6 +83,14 @@ module flip_sequencer #(
   logic                                        bias_clk;
 
   logic [TRACKER_ENTRIES-1:0]                  snoop_hold;
+  logic [7:0]                                  attached;
+  logic [7:0]                                  recorded;
+  logic [7:0]                                  acked;
+  logic [7:0]                                  same_granule;
+  logic [7:0]                                  attach;
+  logic [7:0]                                  attach_rows;
+  logic [5:0]                                  allocate_entry;
+  logic [5:0]                                  attach_entry;
   logic [TRACKER_ENTRIES-1:0]                  in_stage;
   logic [TRACKER_ENTRIES-1:0]                  counts_zero;
   logic [TRACKER_ENTRIES-1:0]                  bias_candidates;
@@ -104,12 +119,13 @@ module flip_sequencer #(
     snoop_hold = '0;
     for (int row = 0; row < 8; row++)
       for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
-        if ((snoop_state[row] != SNOOP_EMPTY) && (snoop_entry[row] == 6'(entry)))
+        if (attached[row] && (snoop_entry[row] == 6'(entry)))
           snoop_hold[entry] = 1'b1;
   end
 
   for (genvar row = 0; row < 8; row++) begin : g_busy
     assign snoop_busy[row] = snoop_state[row] != SNOOP_EMPTY;
+    assign attached[row]   = snoop_state[row][1];
     assign queued[row]     = snoop_state[row] == SNOOP_QUEUED;
   end
 
@@ -241,6 +257,36 @@ module flip_sequencer #(
   end
 
   // Snoop table, indexed by the top's snoop id
+  // A request that takes an entry attaches the open rows of its granule one edge later, which
+  // keeps the bias bit's path short. The new flip has swept no line by then, so it cannot be
+  // complete before its rows are attached. A row whose acknowledge arrives before the attach
+  // is freed, because the host took its answer before the flip's first request.
+  always_comb begin
+    allocate_entry = 6'd0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      if (allocate_entries[entry])
+        allocate_entry = allocate_entry | 6'(entry);
+  end
+
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    assign recorded[row]     = record_valid && (record_id == 3'(row));
+    assign acked[row]        = snp_ack_valid && (snp_ack_id == 3'(row));
+    assign same_granule[row] = (snoop_state[row] == SNOOP_OPEN)
+                            && (snoop_granule[row] == decision_granule);
+    assign attach[row]       = attach_rows[row] && (snoop_state[row] == SNOOP_OPEN);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      attach_rows <= '0;
+    else
+      attach_rows <= same_granule & {8{allocate}};
+  end
+
+  always_ff @(posedge clk) begin
+    attach_entry <= allocate_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snoop_state <= '0;
@@ -248,20 +294,28 @@ module flip_sequencer #(
       for (int row = 0; row < 8; row++) begin
         if (repeat_go && (queued_pick == 3'(row)))
           snoop_state[row] <= SNOOP_EMPTY;
-        else if (record_valid && (record_id == 3'(row)))
-          snoop_state[row] <= SNOOP_WAIT;
-        else if (snp_ack_valid && (snp_ack_id == 3'(row)) && (snoop_state[row] == SNOOP_WAIT))
+        else if (recorded[row])
+          snoop_state[row] <= record_attached ? SNOOP_WAIT : SNOOP_OPEN;
+        else if (attach[row])
+          snoop_state[row] <= acked[row] ? SNOOP_QUEUED : SNOOP_WAIT;
+        else if (acked[row] && (snoop_state[row] == SNOOP_OPEN))
+          snoop_state[row] <= SNOOP_EMPTY;
+        else if (acked[row] && (snoop_state[row] == SNOOP_WAIT))
           snoop_state[row] <= SNOOP_QUEUED;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++)
-      if (record_valid && (record_id == 3'(row))) begin
-        snoop_entry[row] <= record_entry;
-        snoop_line[row]  <= record_line;
+    for (int row = 0; row < 8; row++) begin
+      if (recorded[row]) begin
+        snoop_entry[row]   <= record_entry;
+        snoop_line[row]    <= record_line;
+        snoop_granule[row] <= decision_granule;
+      end else if (attach[row]) begin
+        snoop_entry[row]   <= attach_entry;
       end
+    end
   end
 
   // Credits and bias writes in flight

@@ -75,9 +75,12 @@ module dcoh_top (
   localparam int SLICES = 4;
 
   // Core reset, epoch and the restart of the memory credits
-  // The epoch bit has no reset, because it must survive a core reset. It flips in the first
-  // cycle after every release, together with mc_credit_init.
+  // The epoch bit must survive a core reset, so it flips in the first cycle after every
+  // release, together with mc_credit_init. It is cleared only while the register domain is in
+  // reset too, as at power-up, so that it is known from the start. A reset of the register
+  // block alone leaves it as it is.
   logic core_rst_n;
+  logic register_rst_n;
   logic core_rst_seen;
   logic reset_release;
   logic epoch;
@@ -89,11 +92,22 @@ module dcoh_top (
     .rst_n_out (core_rst_n)
   );
 
+  reset_sync u_register_reset (
+    .clk       (csr_clk),
+    .rst_n_in  (csr_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (register_rst_n)
+  );
+
   assign reset_release = core_rst_n && !core_rst_seen;
 
+  // csr_clk is phase aligned with clk and timed together with it, so the register domain's
+  // synchronized reset is used on clk directly, without a synchronizer.
   always_ff @(posedge clk) begin
     core_rst_seen <= core_rst_n;
-    if (reset_release)
+    if (!core_rst_n && !register_rst_n)
+      epoch <= 1'b0;
+    else if (reset_release)
       epoch <= !epoch;
   end
 
@@ -107,7 +121,6 @@ module dcoh_top (
   logic [SLICES-1:0]        snp_credit;
   logic [SLICES-1:0]        snp_done_valid;
   logic [11:0]              snp_done_id;
-  logic [SLICES-1:0]        snp_done_rereq;
   logic [SLICES-1:0]        snp_ack_valid;
   logic [2:0]               snp_ack_id;
   logic [SLICES-1:0]        own_valid;
@@ -156,7 +169,6 @@ module dcoh_top (
       .snp_credit     (snp_credit[s]),
       .snp_done_valid (snp_done_valid[s]),
       .snp_done_id    (snp_done_id[s*3 +: 3]),
-      .snp_done_rereq (snp_done_rereq[s]),
       .snp_ack_valid  (snp_ack_valid[s]),
       .snp_ack_id     (snp_ack_id),
       .own_valid      (own_valid[s]),
@@ -339,7 +351,6 @@ module dcoh_top (
     .snp_credit     (snp_credit),
     .snp_done_valid (snp_done_valid),
     .snp_done_id    (snp_done_id),
-    .snp_done_rereq (snp_done_rereq),
     .snp_ack_valid  (snp_ack_valid),
     .snp_ack_id     (snp_ack_id),
     .cmd_received   (cmd_received),

@@ -26,7 +26,6 @@ module h2d_queue (
   input  logic [3:0]   snp_credit,
   input  logic [3:0]   snp_done_valid,
   input  logic [11:0]  snp_done_id,
-  input  logic [3:0]   snp_done_rereq,
   output logic [3:0]   snp_ack_valid,
   output logic [2:0]   snp_ack_id,
 
@@ -71,7 +70,6 @@ module h2d_queue (
   logic [SNOOPS-1:0] used;
   logic [SNOOPS-1:0] routed;
   logic [SNOOPS-1:0] decided;
-  logic [SNOOPS-1:0] rereq;
   logic [SNOOPS-1:0] drained;
   logic [SNOOPS-1:0] pending;
   logic [2:0]        target     [SNOOPS];
@@ -193,7 +191,6 @@ module h2d_queue (
   // Decisions from the slices
   logic [SLICES-1:0]      done_valid;
   logic [SLICES-1:0][2:0] done_id;
-  logic [SLICES-1:0]      done_rereq;
   logic [SNOOPS-1:0]      decide;
 
   always_ff @(posedge clk) begin
@@ -204,8 +201,7 @@ module h2d_queue (
   end
 
   always_ff @(posedge clk) begin
-    done_id    <= snp_done_id;
-    done_rereq <= snp_done_rereq;
+    done_id <= snp_done_id;
   end
 
   always_comb begin
@@ -286,7 +282,7 @@ module h2d_queue (
   assign hold_valid = {d2h_rsp_valid, check_valid, query_valid};
   assign hold_line  = {answer_line, check_line, query_line};
 
-  // Answer taken by the host, acknowledge if the slice asked for it
+  // Answer taken by the host, acknowledged to the snoop's slice
   always_comb begin
     release_entry = '0;
     if (answer_taken)
@@ -298,7 +294,7 @@ module h2d_queue (
       snp_ack_valid  <= '0;
       snoop_answered <= 1'b0;
     end else begin
-      snp_ack_valid  <= (answer_taken && rereq[answer_id]) ? SLICES'(1) << snoop_slice[answer_id] : '0;
+      snp_ack_valid  <= answer_taken ? SLICES'(1) << snoop_slice[answer_id] : '0;
       snoop_answered <= answer_taken;
     end
   end
@@ -316,7 +312,6 @@ module h2d_queue (
       used    <= '0;
       routed  <= '0;
       decided <= '0;
-      rereq   <= '0;
       drained <= '0;
       pending <= '0;
     end else begin
@@ -332,7 +327,6 @@ module h2d_queue (
             routed[i] <= 1'b1;
           if (decide[i]) begin
             decided[i] <= 1'b1;
-            rereq[i]   <= done_rereq[snoop_slice[i]];
             drained[i] <= (cmd_sent[snoop_slice[i]*3 +: 3] == cmd_received[snoop_slice[i]*3 +: 3]);
           end else if (decided[i] && (cmd_sent[snoop_slice[i]*3 +: 3] == target[i])) begin
             drained[i] <= 1'b1;
