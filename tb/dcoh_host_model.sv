@@ -59,10 +59,12 @@ module dcoh_host_model (
 
   // messages on show
   bit rsp_on = 1'b0;
+  bit rsp_stale = 1'b0;
   logic [6:0] rsp_tag = '0;
   bit rsp_dirty = 1'b0;
   int unsigned rsp_serial = 0;
   bit data_on = 1'b0;
+  bit data_stale = 1'b0;
   logic [6:0] data_tag = '0;
   bit data_beat = 1'b0;
   logic [255:0] data_word = '0;
@@ -191,15 +193,54 @@ module dcoh_host_model (
       jobs.delete(index);
   endfunction
 
+  // the steps that a job has not sent yet, as old-epoch messages
+  function automatic void keep_stale(job_t job, int unsigned serial);
+    for (int k = job.next; k < job.count; k++) begin
+      raw_message_t message;
+      message = '0;
+      message.tag = job.tag;
+      message.dirty = job.dirty;
+      message.is_data = job.steps[k] != STEP_RESPONSE;
+      message.beat = job.steps[k] == STEP_BEAT1;
+      message.data = message.beat ? job.data[511:256] : job.data[255:0];
+      message.from_job = 1'b1;
+      message.epoch_serial = serial;
+      host_inject.push_back(message);
+    end
+  endfunction
+
+  function automatic bit send_injected();
+    raw_message_t message;
+    message = host_inject.pop_front();
+    if (message.from_job && host_resets - message.epoch_serial > 1)
+      fail($sformatf("host sent a message of tag %02h from before the last two core resets", message.tag));
+    return message.from_job;
+  endfunction
+
+  bit in_reset = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
-      // the host's coherence state is reset with the core
+      // The host's coherence state is reset with the core. Old-epoch messages still waiting
+      // from the reset before are discarded, so that none outlives two resets.
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        foreach (host_inject[i])
+          if (host_inject[i].from_job)
+            host_stale_discarded++;
+        host_stale_discarded += rsp_on && rsp_stale;
+        host_stale_discarded += data_on && data_stale;
+        host_inject.delete();
+        if (host_keep_stale)
+          foreach (jobs[i])
+            keep_stale(jobs[i], host_resets);
+        host_resets++;
+      end
       foreach (jobs[i])
         host_stale_tags.push_back(jobs[i].tag);
       jobs.delete();
       cache.delete();
       open_snoops.delete();
-      host_inject.delete();
       rsp_on = 1'b0;
       data_on = 1'b0;
       snoop_on = 1'b0;
@@ -209,15 +250,18 @@ module dcoh_host_model (
       d2h_rsp_ready <= 1'b0;
     end else begin
       int index;
+      in_reset = 1'b0;
 
       // transfers of the host's own messages
       if (rsp_on && h2d_rsp_ready === 1'b1) begin
+        host_stale_sent += rsp_stale;
         index = find_job(rsp_serial);
         if (index >= 0)
           step_done(index);
         rsp_on = 1'b0;
       end
       if (data_on && h2d_data_ready === 1'b1) begin
+        host_stale_sent += data_stale;
         index = find_job(data_serial);
         if (index >= 0)
           step_done(index);
@@ -247,7 +291,7 @@ module dcoh_host_model (
           rsp_tag = host_inject[0].tag;
           rsp_dirty = host_inject[0].dirty;
           rsp_on = 1'b1;
-          void'(host_inject.pop_front());
+          rsp_stale = send_injected();
         end else begin
           index = pick_job(1'b0);
           if (index >= 0) begin
@@ -256,6 +300,7 @@ module dcoh_host_model (
             rsp_tag = jobs[index].tag;
             rsp_dirty = jobs[index].dirty;
             rsp_on = 1'b1;
+            rsp_stale = 1'b0;
           end
         end
       end
@@ -268,7 +313,7 @@ module dcoh_host_model (
           data_beat = host_inject[0].beat;
           data_word = host_inject[0].data;
           data_on = 1'b1;
-          void'(host_inject.pop_front());
+          data_stale = send_injected();
         end else begin
           index = pick_job(1'b1);
           if (index >= 0) begin
@@ -278,6 +323,7 @@ module dcoh_host_model (
             data_beat = jobs[index].steps[jobs[index].next] == STEP_BEAT1;
             data_word = data_beat ? jobs[index].data[511:256] : jobs[index].data[255:0];
             data_on = 1'b1;
+            data_stale = 1'b0;
           end
         end
       end

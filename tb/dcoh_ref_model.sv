@@ -58,6 +58,7 @@ package dcoh_ref_model;
 
   // snoops sent and not yet answered
   logic [27:0] snoop_line [logic [7:0]];
+  longint unsigned snoop_taken_at [logic [27:0]];
   int unsigned snoop_barrier [logic [7:0]][$];
   int unsigned barrier_ids [$];
   int barrier_slice = -1;
@@ -434,6 +435,7 @@ package dcoh_ref_model;
     if (snoop_line.exists(tag))
       fail($sformatf("bench reused open snoop tag %02h", tag));
     snoop_line[tag] = line;
+    snoop_taken_at[line] = cycle;
     if (state[granule] == G_DEVICE)
       state[granule] = G_SNOOPED;
     if (barrier_slice == int'(slice_of(line))) begin

@@ -218,9 +218,12 @@ module dcoh_tb;
       .clk         (clk),
       .rst_n       (rst_n),
       .cmd_valid   (mc_cmd_valid[n]),
+      .cmd         (mc_cmd[n*64 +: 64]),
       .cmd_credit  (mc_cmd_credit[n]),
       .wb_valid    (mc_wb_valid[n]),
       .wb_last     (mc_wb_last[n]),
+      .wb_line     (mc_wb_line[n*28 +: 28]),
+      .wb_data     (mc_wb_data[n*256 +: 256]),
       .wb_credit   (mc_wb_credit[n]),
       .credit_init (mc_credit_init[n])
     );
@@ -591,6 +594,69 @@ module dcoh_tb;
     end
   endtask
 
+  task automatic wait_answer_valid(input int limit, input string what);
+    int waited = 0;
+    while (d2h_rsp_valid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no snoop answer on d2h_rsp after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit host_owns(logic [27:0] line);
+    return u_host.cache.exists(line) && u_host.cache[line] != 0;
+  endfunction
+
+  // Opens d2h_rsp_ready once the flip's own request of the line has been answered, or after
+  // 300 cycles, because a flip may also wait for the answer before it asks for the line.
+  task automatic release_answer(input logic [27:0] line, input string what);
+    int waited = 0;
+    while (!host_responded_at.exists(line) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(20);
+    note($sformatf("%s released %0s, %0d lines of the flip asked for", what, host_responded_at.exists(line) ?
+                   "after the flip's own request of the line was answered" :
+                   "with the flip's own request of the line not yet answered", next_line[granule_of(line)]));
+    host_rsp_ready_permille = 1000;
+    wait_host_event(line, 2, 500, what);
+  endtask
+
+  // after its flip, a snooped line was asked for again once the host had the answer
+  function automatic void expect_request_after_answer(logic [27:0] line, logic [16:0] granule, string what);
+    if (!host_answered_at.exists(line))
+      fail($sformatf("%s: the snoop of %s was never answered", what, line_text(line)));
+    else if (!host_requested_at.exists(line) || host_requested_at[line] <= host_answered_at[line])
+      fail($sformatf("%s: no ownership request for %s after its snoop answer at cycle %0d", what, line_text(line),
+                     host_answered_at[line]));
+    if (!is_device(granule))
+      fail($sformatf("%s: granule %05h did not reach device bias", what, granule));
+    if (host_owns(line))
+      fail($sformatf("%s: the host owns %s of a device-bias granule", what, line_text(line)));
+  endfunction
+
+  // Places a request at edge 0 and a snoop at edge offset, both queued half a cycle ahead, and
+  // returns their handshake distance.
+  task automatic request_and_snoop(input int port, input logic [27:0] request_line, input logic [27:0] snoop_line,
+                                   input int offset, output int distance);
+    int unsigned id;
+    id = next_id;
+    for (int t = offset < 0 ? offset : 0; t <= (offset > 0 ? offset : 0); t++) begin
+      @(negedge clk);
+      if (t == 0)
+        send(port, request_line);
+      if (t == offset)
+        host_snoop_queue.push_back(snoop_line);
+    end
+    while (!(requests.exists(id) && snoop_taken_at.exists(snoop_line)))
+      @(posedge clk);
+    distance = int'(snoop_taken_at[snoop_line]) - int'(requests[id].accepted_at);
+  endtask
+
   // one request to each granule, and wait until every flip has finished
   task automatic make_device(input logic [16:0] granules [$]);
     foreach (granules[i])
@@ -809,9 +875,13 @@ module dcoh_tb;
     logic [27:0] held_line;
     logic [27:0] done_line;
     logic [27:0] later_line;
+    logic [16:0] pending_granule;
+    logic [27:0] pending_line;
+    logic [27:0] racing_line;
     longint unsigned started;
+    int placed;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 34000;
     power_up();
     clean_granule = make_granule(0, 3, 0, 20);
     dirty_granule = make_granule(1, 3, 0, 21);
@@ -876,7 +946,58 @@ module dcoh_tb;
     wait_idle(8000, "flip after a snoop");
     if (flips_started != started + 1)
       fail("the request after the snoop did not flip its granule again");
+
+    // Snoops of a host-bias granule with no entry, their answers held back by d2h_rsp_ready,
+    // then a request that flips the granule: one snoop long before the request, one decided a
+    // cycle ahead of it. The flip must take both snoops over, ask for each line again once the
+    // host has its answer, and only then write device bias.
+    pending_granule = make_granule(2, 4, 0, 24);
+    pending_line = line_in(pending_granule, 5);
+    racing_line = line_in(pending_granule, 0);
+    host_dirty_permille = 0;
+    host_snoop_dirty_permille = 1000;
+    host_rsp_ready_permille = 0;
+    host_snoop_queue.push_back(pending_line);
+    wait_answer_valid(300, "held snoop answer");
+    started = flips_started;
+    request_and_snoop(2, line_in(pending_granule, 100), racing_line, -1, placed);
+    if (placed != -1)
+      fail($sformatf("snoop placed %0d cycles after the allocating request, -1 intended", placed));
+    release_answer(racing_line, "held snoop answers");
+    wait_host_event(pending_line, 2, 500, "held snoop answer");
+    wait_idle(6000, "flip that took over waiting snoops");
+    expect_request_after_answer(racing_line, pending_granule, "flip after a snoop just ahead of its request");
+    expect_request_after_answer(pending_line, pending_granule, "flip after a held snoop answer");
+    if (flips_started != started + 1)
+      fail("the request after the held snoops did not start one flip");
+    send(2, pending_line);
+    wait_idle(500, "read of the line that the host returned");
     finish_run(2000);
+  endtask
+
+  // A snoop whose answer waits for the command of a device-bias request that finds no credit
+  // was decided after that request. Every other command has left, so nothing else can hold
+  // the answer.
+  task automatic probe_order(input logic [16:0] device_granule, input logic [27:0] snoop_line, input int offset,
+                             output bit behind, output int distance);
+    longint unsigned previous;
+    int credits;
+    mem_stall[0] = 1'b1;
+    do
+      @(posedge clk);
+    while (mem_agent_credits[0] + mem_busy[0] != mem_cmd_depth[0]);
+    credits = mem_agent_credits[0];
+    previous = commands_seen;
+    for (int i = 0; i < credits; i++)
+      send(0, line_in(device_granule, 1000 + i));
+    while (commands_seen < previous + credits)
+      @(posedge clk);
+    tick(10);
+    request_and_snoop(0, line_in(device_granule, 1500), snoop_line, offset, distance);
+    tick(40);
+    behind = !host_answered_at.exists(snoop_line);
+    mem_stall[0] = 1'b0;
+    wait_idle(400, "order probe");
   endtask
 
   // A host-bias granule streamed through its flip and release while another slice flips to
@@ -893,8 +1014,16 @@ module dcoh_tb;
     longint unsigned stop;
     longint unsigned resumed;
     longint unsigned resumed_count;
+    logic [16:0] probe_granule;
+    logic [16:0] joined_granule;
+    logic [27:0] joined_line;
+    bit behind [7];
+    int distance [7];
+    int first_behind;
+    int placed;
+    string table_text;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     power_up();
     device_granule = make_granule(0, 4, 0, 30);
     host_granule = make_granule(1, 5, 0, 31);
@@ -957,6 +1086,42 @@ module dcoh_tb;
       fail($sformatf("device-bias stream took %0d cycles for %0d requests", last - first + 1, DEVICE_STREAM));
     if (max_latency > LATENCY_BOUND)
       fail($sformatf("device-bias stream latency reached %0d cycles", max_latency));
+
+    // the handshake distance at which a snoop enters the lookup right behind a request
+    probe_granule = make_granule(0, 41, 0, 32);
+    first_behind = -1;
+    table_text = "";
+    for (int k = 0; k < 7; k++) begin
+      probe_order(device_granule, line_in(probe_granule, 10 + k), k - 2, behind[k], distance[k]);
+      table_text = {table_text, $sformatf(" %0d%s", distance[k], behind[k] ? "b" : "a")};
+      if (behind[k] && first_behind < 0)
+        first_behind = k;
+      if (!behind[k] && first_behind >= 0)
+        fail($sformatf("a snoop %0d cycles after a request went ahead of it, one %0d cycles after did not",
+                       distance[k], distance[first_behind]));
+    end
+    $display("snoop order against a request, by handshake distance (a ahead, b behind):%s", table_text);
+    if (first_behind <= 0)
+      fail("no handshake distance puts a snoop right behind a request");
+
+    // A snoop of line 0 in the lookup cycle right after the request that allocates the
+    // granule's flip. Its answer is held until the flip has counted line 0, so the flip must
+    // ask for the line once more after the answer.
+    if (first_behind > 0) begin
+      joined_granule = make_granule(0, 42, 0, 33);
+      joined_line = line_in(joined_granule, 0);
+      host_snoop_dirty_permille = 1000;
+      host_rsp_ready_permille = 0;
+      request_and_snoop(0, line_in(joined_granule, 700), joined_line, first_behind - 2, placed);
+      if (placed != distance[first_behind])
+        fail($sformatf("snoop placed %0d cycles after the allocating request, %0d intended", placed,
+                       distance[first_behind]));
+      for (int i = 1; i < 64; i++)
+        send(0, line_in(joined_granule, 700 + i), 4'($urandom_range(1)), i == 1 ? 8 : 0);
+      release_answer(joined_line, "snoop answer behind the allocating request");
+      wait_idle(6000, "flip with a snoop right behind its allocating request");
+      expect_request_after_answer(joined_line, joined_granule, "snoop behind the allocating request");
+    end
     finish_run(2000);
   endtask
 
@@ -1199,8 +1364,12 @@ module dcoh_tb;
     logic [6:0] stale [$];
     int waited;
     int stale_count;
+    logic [16:0] kept_granule;
+    int kept_responses;
+    int kept_beats;
+    int discarded;
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = 30000;
     power_up();
     device0 = make_granule(0, 8, 0, 100);
     device1 = make_granule(1, 8, 0, 101);
@@ -1313,6 +1482,64 @@ module dcoh_tb;
     wait_idle(7000, "flip after the second core reset");
     if (drops_expected != stale.size())
       fail($sformatf("%0d of %0d old-epoch responses counted", drops_expected, stale.size()));
+
+    // The host keeps the answers that it had not sent at a core reset and sends them after it,
+    // responses and data beats of the old epoch, which the agent drops and counts.
+    kept_granule = make_granule(3, 8, 0, 103);
+    host_dirty_permille = 1000;
+    host_delay_min = 0;
+    host_delay_max = 2;
+    host_keep_stale = 1'b1;
+    host_hold = 1'b1;
+    send(3, line_in(kept_granule, 0));
+    wait_own_requests(6, 2000, "ownership requests before the reset");
+    core_reset_pulse(6);
+    host_hold = 1'b0;
+    kept_responses = 0;
+    kept_beats = 0;
+    foreach (host_inject[i])
+      if (host_inject[i].is_data)
+        kept_beats++;
+      else
+        kept_responses++;
+    host_stale_sent = 0;
+    $display("core reset with %0d responses and %0d data beats waiting in the host", kept_responses, kept_beats);
+    if (kept_responses == 0 || kept_beats == 0)
+      fail("no response or no data beat waited in the host at the core reset");
+    wait_open(600, "after the reset with answers waiting");
+    waited = 0;
+    while (host_stale_sent < kept_responses + kept_beats && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(4);
+    if (host_stale_sent != kept_responses + kept_beats)
+      fail($sformatf("the host sent %0d of %0d old-epoch messages", host_stale_sent, kept_responses + kept_beats));
+    if (drops_expected != kept_responses + kept_beats)
+      fail($sformatf("%0d of %0d old-epoch messages were dropped by the reference", drops_expected,
+                     kept_responses + kept_beats));
+    check_counters("old-epoch messages sent after a core reset");
+
+    // Two core resets in a row while answers wait. The host discards them at the second reset,
+    // because the epoch bit is back at the value that their tags carry.
+    host_hold = 1'b1;
+    send(3, line_in(kept_granule, 0));
+    wait_own_requests(6, 2000, "ownership requests before two resets");
+    core_reset_pulse(6);
+    host_hold = 1'b0;
+    discarded = host_stale_discarded;
+    stale_count = host_inject.size();
+    tick(20);
+    core_reset_pulse(6);
+    if (host_stale_discarded - discarded != stale_count)
+      fail($sformatf("%0d of %0d old-epoch messages discarded at the second reset", host_stale_discarded - discarded,
+                     stale_count));
+    host_keep_stale = 1'b0;
+    wait_open(600, "after two resets in a row");
+    tick(100);
+    if (drops_expected != 0)
+      fail($sformatf("%0d host messages reached the agent after two resets in a row, expected none", drops_expected));
+    check_counters("after two resets in a row");
     finish_run(1000);
   endtask
 
@@ -1540,10 +1767,12 @@ module dcoh_tb;
     logic [16:0] quiet;
     logic [27:0] before_line;
     logic [27:0] after_line;
+    logic [27:0] write_line;
     longint unsigned started;
+    longint unsigned previous;
     int waited;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 34000;
     power_up();
     word_a = make_granule(0, 20, 1, 124);
     word_b = make_granule(0, 21, 1, 124);
@@ -1640,6 +1869,47 @@ module dcoh_tb;
     wait_idle(7000, "snoop and flip of one granule");
     if (flips_started != started + 2)
       fail($sformatf("%0d flips after snoops into device-bias granules, expected 2", flips_started - started));
+
+    // An accelerator write waits in the controller while a snoop of its line, a new flip of
+    // the granule and the host's dirty write-back of the line pass it. The controller performs
+    // the write first, so the line ends with the host's data.
+    write_line = line_in(device1, 33);
+    host_dirty_permille = 0;
+    host_snoop_dirty_permille = 1000;
+    mem_hold_line[1] = write_line;
+    mem_hold_on[1] = 1'b1;
+    previous = commands_seen;
+    send(1, write_line, 4'd1);
+    waited = 0;
+    while (commands_seen == previous && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (commands_seen == previous)
+      fail("the accelerator write did not reach the memory port");
+    host_snoop_queue.push_back(write_line);
+    wait_host_event(write_line, 2, 600, "answer of the snoop behind a waiting write");
+    started = flips_started;
+    waited = mem_wb_waited[1];
+    send(1, line_in(device1, 34));
+    waited = 0;
+    while (!is_device(device1) && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    tick(40);
+    if (mem_wb_waited[1] == waited)
+      fail($sformatf("the write-back of %s did not wait behind the accelerator write", line_text(write_line)));
+    mem_hold_on[1] = 1'b0;
+    wait_idle(1000, "write, write-back and read of one line");
+    if (flips_started != started + 1)
+      fail("the request after the snoop of a waiting write did not flip its granule");
+    if (!newest.exists(write_line))
+      fail($sformatf("the host returned no data for %s", line_text(write_line)));
+    else if (!mem_image.exists(write_line) || mem_image[write_line] != newest[write_line])
+      fail($sformatf("memory holds other data for %s than the host's write-back", line_text(write_line)));
+    send(1, write_line);
+    wait_idle(300, "read after the waiting write");
     finish_run(1000);
   endtask
 

@@ -80,6 +80,11 @@ package dcoh_tb_pkg;
     return {request[63:48], request[43:28]};
   endfunction
 
+  // what an accelerator write leaves in memory
+  function automatic logic [511:0] write_pattern(logic [63:0] request);
+    return {16{request_id(request)}};
+  endfunction
+
   // accelerator stimulus
   typedef struct packed {
     logic [63:0] request;
@@ -134,11 +139,19 @@ package dcoh_tb_pkg;
     bit dirty;
     bit beat;
     logic [255:0] data;
+    bit from_job;
+    int unsigned epoch_serial;
   } raw_message_t;
 
   raw_message_t host_inject [$];
   logic [27:0] host_snoop_queue [$];
   logic [6:0] host_stale_tags [$];
+
+  // a core reset turns the host's unsent answers into old-epoch messages, sent after it
+  bit host_keep_stale = 1'b0;
+  int unsigned host_resets = 0;
+  int host_stale_sent = 0;
+  int host_stale_discarded = 0;
 
   // host status, read by the sequences
   int host_jobs = 0;
@@ -155,6 +168,11 @@ package dcoh_tb_pkg;
   int mem_drain_permille [PORTS] = '{default: 1000};
   bit mem_reset_noise [PORTS] = '{default: 1'b0};
   int mem_busy [PORTS] = '{default: 0};
+  int mem_agent_credits [PORTS] = '{default: 0};
+  bit mem_hold_on [PORTS] = '{default: 1'b0};
+  logic [27:0] mem_hold_line [PORTS];
+  int mem_wb_waited [PORTS] = '{default: 0};
+  logic [511:0] mem_image [logic [27:0]];
 
   // register port operations
   localparam byte AXI_READ = 0;
