@@ -95,7 +95,7 @@ signoff_run = mkdir -p $(SIGNOFF_OUT); \
   || { echo "sign-off in $(SIGNOFF_OUT)/$(2): no SIGNOFF PARTIAL"; exit 1; }
 
 .PHONY: bench early-dcoh_slice early-dcoh_top
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 bench:
 	@$(call signoff_run,signoff/dcoh_top.toml --only $(BENCH_CHECKS),ci_top)
 

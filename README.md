@@ -41,7 +41,7 @@ The test command is
 
     make ci THREADS=8
 
-which `.ci/run` calls. It runs the sign-off command's lock, design and bench checks, the
+which `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks, the
 slice through synthesis, floorplan, grid and placement with its floorplan and scan checks,
 the equivalence of the placed slice to its RTL, and the early sign-off of both levels. It
 closes with a count of passed and failed steps. Other targets:
