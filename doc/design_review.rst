@@ -167,7 +167,7 @@ date as runs are added or change.
      - None in the agent, since a wider epoch only moves the case. The integration notes
        require the host link to deliver or discard old-epoch messages before the core is
        reset again.
-     - ``murphi/flip_messages.m`` (reset run)
+     - ``core_reset``, ``murphi/flip_messages.m`` (reset run)
    * - M3
      - An accelerator write waited in the memory controller when the host, having snooped
        its line, returned the line dirty to a new flip. The controller ordered only commands
@@ -175,7 +175,7 @@ date as runs are added or change.
      - high
      - The controller performs the accesses to one line in the order received, across both
        channels.
-     - ``murphi/flip_messages.m``; not yet repeated by the bench's memory model
+     - ``order``, ``murphi/flip_messages.m``
    * - M4
      - A snoop one cycle behind the request that allocated its granule's entry compared with
        the tracker before the entry existed, so the flip never got its extra ownership
@@ -183,4 +183,4 @@ date as runs are added or change.
      - high
      - A snoop behind a request of its granule still in the lookup takes that request's
        outcome, as a younger request does.
-     - ``murphi/lookup_pipeline.m``; not yet repeated by the bench
+     - ``stream``, ``flips``, ``murphi/lookup_pipeline.m``

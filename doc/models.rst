@@ -229,7 +229,7 @@ Findings
 
 Each finding was a counterexample to the specification of the time, found by the run
 named. The steps are those of a short trace that rumur reported. The specification took each
-change, which the matching constant switches on, and a testbench run is to repeat the case.
+change, which the matching constant switches on, and the testbench run named repeats the case.
 
 Snoop answered after a new flip started (``flip_messages``)
     1. The granule is host bias with no entry. The host snoops line 0. The slice finds host
