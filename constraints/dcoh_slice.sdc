@@ -78,7 +78,7 @@ set core [at_mean_arrival clk]
 set boundary [expr {0.4 * $core_period}]
 set core_inputs [get_ports {in_valid in_req snp_valid snp_id snp_line snp_ack_valid snp_ack_id
   own_credit done_rsp_valid done_rsp_entry done_wb_valid done_wb_entry cmd_credit}]
-set core_outputs [get_ports {in_credit snp_credit snp_done_valid snp_done_id snp_done_rereq
+set core_outputs [get_ports {in_credit snp_credit snp_done_valid snp_done_id
   own_valid own_line own_entry cmd_valid cmd flip_done ready idle}]
 set_input_delay {*}$core -max $boundary $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
