@@ -369,8 +369,10 @@ reset alone    effect
                then reopens. The core traffic is otherwise unaffected.
 =============  =============================================================================================
 
-The epoch is one bit, so it cannot tell a message of the last epoch from one that is two
-resets old. The host link must therefore deliver or discard every response and data beat of
+The epoch reads 0 after the core and register domains are reset together, as at power-up,
+and flips at every later reset of the core alone. A reset of both domains together therefore
+needs the host link's reset too. The epoch is one bit, so it cannot tell a message of the last
+epoch from one that is two resets old. The host link must therefore deliver or discard every response and data beat of
 the old epoch before the core is reset again.
 
 An access in the first cycle after a reset ends is held off by the ready outputs as above.

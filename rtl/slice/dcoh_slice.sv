@@ -481,8 +481,7 @@ module dcoh_slice #(
     .cmd_valid       (cmd_valid),
     .cmd             (cmd),
     .snp_done_valid  (snp_done_valid),
-    .snp_done_id     (snp_done_id),
-    .snp_done_rereq  ()
+    .snp_done_id     (snp_done_id)
   );
 
   // Credits to the top

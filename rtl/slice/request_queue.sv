@@ -35,8 +35,7 @@ module request_queue #(
   output logic                            cmd_valid,
   output logic [63:0]                     cmd,
   output logic                            snp_done_valid,
-  output logic [2:0]                      snp_done_id,
-  output logic                            snp_done_rereq
+  output logic [2:0]                      snp_done_id
 );
 
   localparam int SLOTS = 128;
@@ -300,10 +299,8 @@ module request_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop_q && pop_answer_q) begin
-      snp_done_id    <= payload_rdata[30:28];
-      snp_done_rereq <= payload_rdata[31];
-    end
+    if (pop_q && pop_answer_q)
+      snp_done_id <= payload_rdata[30:28];
   end
 
 endmodule
