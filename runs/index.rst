@@ -89,3 +89,13 @@ cell and macro area inside the core.
      -
      - 5,257 (slice)
      - `r04 <r04_top_placement.rst>`_
+   * - r08
+     - slice
+     - sign-off (whole run)
+     - +52
+     - 0
+     - +9
+     - 0
+     - 0
+     - 3,823 (cells)
+     - `r08 <r08_slice_first_signoff.rst>`_

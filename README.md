@@ -15,25 +15,29 @@ mirrored, the spine with the two recall SRAMs between the rows, memory ports on 
 
 ## Targets and results
 
-The figures come from commit 7ad1c63 and the runs named in `runs/index.rst`. Nothing is
-signed off yet: no level has been through clock tree, routing or a whole sign-off run.
+Nothing is signed off yet. Both levels are placed on the current RTL, the slice has been
+routed and signed off whole once on the RTL before the last snoop fix (run r08), and the
+top's clock tree and routing stages are still being brought up. The figures below name the
+run that made them and its commit. `signoff/pending` lists every open item with its figure.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5% | 1.176 ns, setup slack >= 0 | placement, ideal clocks: slice +53.7 ps, top +7.5 ps | r07 |
-| hold at FF | >= 0 | not run | |
-| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | sign-off bench check, commit cab1a3c |
-| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | sign-off bench check, commit cab1a3c |
-| slice utilization | 53% | 52.9% | r07 |
+| core clock at SS, 0.63 V, 100 C, OCV 5% | setup slack >= 0 at 1.176 ns | slice routed: +52 ps in every mode; top placed, ideal clocks: +7.5 ps | r08 (slice), r07 at 7ad1c63 (top) |
+| hold at FF | >= 0 | slice routed: +9 ps; top: not yet signed off | r08 |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | sign-off bench check, 9c6eea5 |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | sign-off bench check, 9c6eea5 |
+| slice utilization | 53% | 53.1% at placement | CI steps, 86f7e2e |
 | slice outline | near square, pins north, M1 to M6 | 101.152 x 101.152 um | r07 |
 | top outline, channel | channel <= 12 um, M1 to M7 | 213.472 x 282.592 um, channel 10.016 um | r07 |
 | SLVT share | <= 32% of cells | slice 2.1%, top 2.0% | r07 |
-| static IR, 1.25 x peak | <= 3% per rail (slice 0.6%, top 1.8%) | not run | |
+| static IR, 1.25 x peak | <= 3% per rail (slice 0.6%, top 1.8%) | not measured yet | |
 | cells | about 112,000 as placed | 123,297 (4 x 20,348 + 41,905) | r07 |
+| coverage | 90% of lines and branches | passed | sign-off coverage check, 9c6eea5 |
+| mutants | 85% of 30, 70% of 20 in control logic | 66.7% and 55% (open) | sign-off mutant check, 9c6eea5 |
 
-The testbench figures are from the sign-off command's bench check, in which ten of the
-eleven runs passed (27.6 s of simulation in all). The run `+test=order` failed: it found a
-hole in the snoop rules, which the specification now closes and the RTL is being changed for. `signoff/pending` lists every open item with its figure.
+The bench's eleven runs take 36.4 s of simulation together. The two protocol models
+(`make model`) pass all five of their runs with the rules that the specification took from
+their four findings.
 
 ## Build and test
 
@@ -69,4 +73,5 @@ place and never copied.
 - `doc/plan.rst`: the implementation plan, with the floorplan, clocking, grid and the
   derivation of sizes and margins.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/models.rst`: the protocol models, what they cover and leave out, and their findings.
 - `runs/`: the run table and a record of each run that decided something.
