@@ -10,6 +10,9 @@ EQUIV_TOOL := eqcheck
 # A layout script runs as $(LAYOUT_RUN) SCRIPT, with its settings in the environment.
 LAYOUT_RUN := $(LAYOUT_TOOL) -exit -threads $(THREADS)
 
+# The tool's own settings, which every layout stage sources after loading its design
+LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
+
 # Messages that fail a layout step: an SDC object that matches nothing, or a constraint
 # left with nothing to act on.
 LAYOUT_SDC_MISSES := STA-03[56][0-9]|STA-047[0-9]
