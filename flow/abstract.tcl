@@ -1,4 +1,4 @@
-# Abstract of the placed block for the level above
+# Abstract of the block for the level above, from its placed or its routed layout
 
 set abstract_dir $::env(BUILD_DIR)/abstract
 file mkdir $abstract_dir
@@ -18,11 +18,25 @@ foreach line [split [read $source_sdc] "\n"] {
 }
 close $source_sdc
 close $view_sdc
-set ::env(SDC_FILE) $abstract_dir/$design.view.sdc
-set ::env(LOAD_DB) $::env(BUILD_DIR)/place.odb
+set ::env(SDC_FILE) ""
+set ::env(LOAD_DB) $::env(BUILD_DIR)/$::env(SLICE_VIEW_STAGE).odb
 source $::env(FLOW_DIR)/load.tcl
 
-estimate_parasitics -placement
+# The routed block is timed on extracted wires with its clock tree. The parasitics are read
+# again after the constraints, which set the output loads.
+if {$::env(SLICE_VIEW_STAGE) eq "place"} {
+  read_sdc $abstract_dir/$design.view.sdc
+  estimate_parasitics -placement
+} else {
+  set spef $abstract_dir/$design.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $abstract_dir/$design.view.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $abstract_dir/${design}_$corner.lib
 
 # LEF

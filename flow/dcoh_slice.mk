@@ -47,8 +47,32 @@ export PDN_M6_PITCH = 6.400
 export PDN_MIRROR_LAYER = M6
 
 # Placement
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export SETUP_SLACK_TARGET = -59
 
+# Clock tree and repair
+export REPAIR_CORNERS = slow fast
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export CTS_BLOCK_SINKS =
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 15
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = M2-M6 0.25
+export ROUTE_SLACK_LIMIT = 60
+export ROUTE_RETRIES = 2
+export ROUTE_RETRY_REACH = 3.0
+export ECO_ROUNDS = 2
+
+# Fill
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*
+
+# GDS
+# The SRAMs have no layout in the kit and stay empty cells.
+export GDS_ALLOW_EMPTY = fake.*

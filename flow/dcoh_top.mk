@@ -5,7 +5,8 @@ export DESIGN_NAME = dcoh_top
 # Libraries
 export ASAP7_VT_LIST = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_ABSTRACT)/dcoh_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_ABSTRACT)/dcoh_slice_@CORNER@.lib
+export SLICE_VIEW = $(SLICE_ABSTRACT)/dcoh_slice_@CORNER@.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEW)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
@@ -24,7 +25,7 @@ export MACRO_ORIENTATION = dcoh_slice:south:R0 dcoh_slice:north:MX fakeram7_64x2
 export PIN_PLACEMENT_TCL = $(FLOW_DIR)/top_pins.tcl
 export PIN_SIDES = left:acc_* right:h2d_* right:d2h_* bottom:*
 export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M7
+export IO_PLACER_V = M7 M5
 export PIN_MIN_DISTANCE = 1
 export CLOCK_PIN_CENTER = clk
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -51,7 +52,39 @@ export BUMP_PAD = 16.0
 export PDN_TRACK_BUDGET = M7 mc_*
 
 # Placement
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_TARGET = -59
+
+# Clock tree and repair
+# The slices are sinks of the core tree with the insertion delay of their own views, and
+# their clock pins are padded up to the arrival at the top's own registers.
+export REPAIR_CORNERS = slow fast
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export CTS_BLOCK_SINKS = dcoh_slice
+export CTS_TCL = $(FLOW_DIR)/top_cts.tcl
+export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_R
+export SETUP_MARGIN = 30
+export HOLD_MARGIN = 10
+
+# Routing
+# The memory buses come down to their pins over the slices on M7 alone, where they take about
+# half of its tracks, so M7 keeps its full capacity.
+export ROUTING_LAYER_ADJUSTMENT = M2-M6 0.25 M7 0
+export ROUTE_SLACK_LIMIT = 60
+export ROUTE_RETRIES = 2
+export ROUTE_RETRY_REACH = 3.0
+export ECO_ROUNDS = 2
+
+# Fill
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*
+
+# GDS
+# The SRAMs have no layout in the kit and stay empty cells. The slices come from their own GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(LAYOUT_BUILD)/dcoh_slice/final.gds

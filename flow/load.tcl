@@ -1,8 +1,7 @@
-# Technology, cells and the design, at one corner
+# Technology, cells and the design
 
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(ASAP7_VT_LIST) {
@@ -13,19 +12,28 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-foreach vt $::env(ASAP7_VT_LIST) {
-  set lib_dir $platform/lib/NLDM
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+# Several corners are loaded together for repair (CORNERS), one corner otherwise
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
+foreach each_corner $corners {
+  set each_tag [dict get {slow SS typical TT fast FF} $each_corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $each_corner] : {}}]
+  foreach vt $::env(ASAP7_VT_LIST) {
+    set lib_dir $platform/lib/NLDM
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${each_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${each_tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${each_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${each_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${each_tag}_nldm_220123.lib
+  }
 
-# The SRAMs have a typical view only. A hardened block has a view for each corner, which
-# the settings name with @CORNER@.
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty [string map [list @CORNER@ $corner] $lib]
+  # The SRAMs have a typical view only, which serves every corner. A hardened block has a
+  # view for each corner, which the settings name with @CORNER@.
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty {*}$corner_option [string map [list @CORNER@ $each_corner] $lib]
+  }
 }
 
 if {[info exists ::env(LOAD_DB)]} {
@@ -44,3 +52,8 @@ set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Settings of the tool's own
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}

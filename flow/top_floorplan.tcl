@@ -62,6 +62,37 @@ place_macro -macro_name [lindex $slices 1] -location [list $east_x $edge] -orien
 place_macro -macro_name [lindex $slices 2] -location [list $edge $north_y] -orientation MX -exact
 place_macro -macro_name [lindex $slices 3] -location [list $east_x $north_y] -orientation MX -exact
 
+# Channels between the slices
+# The channel of each row holds wires alone, so its rows are cut out. A cell there could
+# reach a pin over a slice only through the spine, because the slices close every layer but
+# M7 and their own M6 band.
+set channel_west [expr {round(($edge + $slice_width) * $dbu)}]
+set channel_east [expr {round($east_x * $dbu)}]
+set channel_rows [list 0 [expr {round(($edge + $slice_height) * $dbu)}] \
+  [expr {round($north_y * $dbu)}] [expr {round($height * $dbu)}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set in_channel 0
+  foreach {bottom top} $channel_rows {
+    if {[$box yMin] < $top && [$box yMax] > $bottom} {
+      set in_channel 1
+    }
+  }
+  if {!$in_channel || [$box xMax] <= $channel_west || [$box xMin] >= $channel_east} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($channel_west - [$box xMin]) / $site_width}]
+  set east_start [expr {[$box xMin] + int(ceil(double($channel_east - [$box xMin]) / $site_width)) * $site_width}]
+  set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
+}
+
 # Recall SRAMs
 # Both face a channel in the middle of the spine with their pin edges, the west one mirrored.
 set recall_y [snap [expr {$edge + $slice_height + ($spine - $recall_height) / 2.0}] 0 0.048]

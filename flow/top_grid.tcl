@@ -45,12 +45,14 @@ set m6_first [expr {0.016 + ceil(($core_bottom + 1.0 - 0.016) / 0.064) * 0.064}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$::env(PDN_M6_PITCH) / 2.0 - 0.288}] \
   -pitch $::env(PDN_M6_PITCH) -offset [expr {$m6_first - $core_bottom}] -starts_with POWER
 
-# M7 stripes, centred on M7 tracks, over the slices and the spine alike
+# M7 stripes, centred on M7 tracks, over the slices and the spine alike. They run out to the
+# die's edge, where the pin placer sees them and keeps the memory pins off their tracks: a
+# pin under a stripe over a slice can't be reached, since no layer below M7 is open there.
 set m7_width 0.544
 set m7_pitch $::env(PDN_M7_PITCH)
 set m7_first [expr {0.016 + ceil(($core_left + 1.0 - 0.016) / 0.064) * 0.064}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
-  -pitch $m7_pitch -offset [expr {$m7_first - $core_left}] -starts_with POWER
+  -pitch $m7_pitch -offset [expr {$m7_first - $core_left}] -starts_with POWER -extend_to_boundary
 
 # Mesh
 # M8 and M9 pairs are centred on the bump rows and columns, with one more pair halfway
