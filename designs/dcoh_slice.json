@@ -93,6 +93,10 @@
     {
       "name": "fakeregfile_128x64",
       "model": "models/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": "models/fakeram7_64x256.v"
     }
   ],
   "platform": "asap7",
