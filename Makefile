@@ -89,15 +89,21 @@ equiv: equiv-dcoh_slice
 # A run that leaves checks out has SIGNOFF PARTIAL as its best verdict, so any other last line
 # fails the target. Each run has its own folder, which the run empties first.
 SIGNOFF_OUT := $(BUILD)/signoff
+comma := ,
 signoff_run = mkdir -p $(SIGNOFF_OUT); \
   signoff run -j $(THREADS) --out $(SIGNOFF_OUT)/$(2) $(1) | tee $(SIGNOFF_OUT)/$(2).log; \
   tail -n 1 $(SIGNOFF_OUT)/$(2).log | grep -q '^SIGNOFF PARTIAL' \
   || { echo "sign-off in $(SIGNOFF_OUT)/$(2): no SIGNOFF PARTIAL"; exit 1; }
 
-.PHONY: bench early-dcoh_slice early-dcoh_top
+.PHONY: bench design-dcoh_slice early-dcoh_slice early-dcoh_top
 BENCH_CHECKS := lock,design,bench,mutants
 bench:
 	@$(call signoff_run,signoff/dcoh_top.toml --only $(BENCH_CHECKS),ci_top)
+
+# The slice is tested where it stands, by the top's bench, so its own run checks the lock and
+# its design file alone.
+design-dcoh_slice:
+	@$(call signoff_run,signoff/dcoh_slice.toml --only lock$(comma)design,ci_slice)
 
 early-dcoh_slice: $(BUILD)/dcoh_slice/place.odb
 	@$(call signoff_run,signoff/dcoh_slice.toml --early $(BUILD)/dcoh_slice/place.def,ci_slice.early)
@@ -118,7 +124,7 @@ check-machine:
 # A step is not run when the step it needs has failed. CI never places the top, so the top's
 # floorplan is checked only where the build folder already holds a placed top, which is first
 # brought up to date.
-CI_STEPS := bench synth-dcoh_slice floorplan-dcoh_slice pdn-dcoh_slice place-dcoh_slice \
+CI_STEPS := bench design-dcoh_slice synth-dcoh_slice floorplan-dcoh_slice pdn-dcoh_slice place-dcoh_slice \
   check-place-dcoh_slice check-floorplan-dcoh_slice check-floorplan-dcoh_top equiv-dcoh_slice \
   early-dcoh_slice synth-dcoh_top early-dcoh_top
 needs.floorplan-dcoh_slice := synth-dcoh_slice
