@@ -16,7 +16,7 @@ include tools/checks.mk
 checks: $(addprefix check-,$(CHECK_NAMES))
 checks-bad: $(foreach name,$(CHECK_NAMES),check-$(name)-bad)
 
-# helpers
+# make functions
 # first_of gives the first file that exists, or else the last one named, whose absence the
 # check then reports. A layout script passes only when it reaches its closing line with no
 # failure, and a bad case only when its check fails with the line that the case is made for.
