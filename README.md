@@ -39,6 +39,18 @@ The bench's eleven runs take 36.4 s of simulation together. The two protocol mod
 (`make model`) pass all five of their runs with the rules that the specification took from
 their four findings.
 
+## Known weaknesses
+
+- The run with uniformly random slices (`+test=random`) reports 3.45 requests a cycle, short of
+  the four that the plan expects from the two-entry queue per port and slice.
+- A flip running alone in one slice sends about 0.45 ownership requests a cycle, so it takes
+  about 4,600 cycles; four slices flipping together fill the host link at one a cycle.
+- The epoch is one bit, so the host link must deliver or discard the old epoch's messages
+  before the next core reset, and must be reset with a reset of the core and register domains
+  together (`doc/interface.rst`, Resets).
+- The mutant check leaves survivors in clock-gate enables and the wrapper port's instruction
+  capture and shift, which the bench does not yet observe.
+
 ## Build and test
 
 The test command is
