@@ -17,13 +17,14 @@ mirrored, the spine with the two recall SRAMs between the rows, memory ports on 
 
 Nothing is signed off yet. Both levels are placed on the current RTL, the slice has been
 routed and signed off whole once on the RTL before the last snoop fix (run r08), and the
-top's clock tree and routing stages are still being brought up. The figures below name the
+top has been routed in a trial on older netlists: it meets setup but for 7 paths from
+`rst_n` through the reset gate to the ready outputs, which miss by 226 ps at SS. The figures below name the
 run that made them and its commit. `signoff/pending` lists every open item with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, OCV 5% | setup slack >= 0 at 1.176 ns | slice routed: +52 ps in every mode; top placed, ideal clocks: +7.5 ps | r08 (slice), r07 at 7ad1c63 (top) |
-| hold at FF | >= 0 | slice routed: +9 ps; top: not yet signed off | r08 |
+| hold at FF | >= 0 | slice routed: +9 ps (r08), +12.0 ps in a later trial with the current layout scripts; top routed trial: +15.4 ps | r08 |
 | sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | sign-off bench check, 9c6eea5 |
 | device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | sign-off bench check, 9c6eea5 |
 | slice utilization | 53% | 53.1% at placement | CI steps, 86f7e2e |
