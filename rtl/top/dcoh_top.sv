@@ -244,10 +244,14 @@ module dcoh_top (
 
   // Readies fall as soon as the reset is asserted, so that no transfer is taken at the edge
   // that resets the logic behind the port. Valids are plain registers, cleared at that edge.
-  assign acc_req_ready  = xbar_ready & {4{core_rst_n}};
-  assign h2d_req_ready  = snoop_ready && core_rst_n;
-  assign h2d_rsp_ready  = response_ready && core_rst_n;
-  assign h2d_data_ready = data_ready && core_rst_n;
+  // The gate takes the reset input itself rather than the synchronized core reset, whose
+  // buffer tree made the path from rst_n to these outputs 226 ps too long at the slow corner.
+  // The two differ only while the synchronizer releases, and then the ready registers are
+  // still held at zero by the synchronized reset, so the outputs are the same in every cycle.
+  assign acc_req_ready  = xbar_ready & {4{rst_n}};
+  assign h2d_req_ready  = snoop_ready && rst_n;
+  assign h2d_rsp_ready  = response_ready && rst_n;
+  assign h2d_data_ready = data_ready && rst_n;
   assign mc_cmd_valid   = cmd_sending;
   assign mc_wb_valid    = wb_sending;
   assign mc_credit_init = credit_init;
