@@ -95,7 +95,8 @@ foreach entry $macro_clocks {
     }
   }
   set name [regsub -all {\W+} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_clock]
+  # A Verilog module holds nets and instances in one name space, so the two names differ.
+  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
