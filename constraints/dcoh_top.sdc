@@ -178,9 +178,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks wrck]
 
 # resets
 # Each reset input gets a clock and no delay, and the bounds below replace that clock's check.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports csr_rst_n]
-set_input_delay {*}$wrapper 0 [get_ports wrstn]
+# The delay is set without the registers' mean clock arrival, which -ignore_clock_latency
+# would not remove, so that each bound counts from the pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock csr_clk 0 [get_ports csr_rst_n]
+set_input_delay -clock wrck 0 [get_ports wrstn]
 # rst_n is asserted asynchronously and released through the core synchronizer, so its path
 # is bounded by one core period and has no hold or removal check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
