@@ -454,7 +454,8 @@ Scan
 
 Chains are stitched by clock domain, each with its own ``scan_in`` and ``scan_out`` bit, and
 shift at 10 ns with ``scan_en`` high and ``test_mode`` high. In ``test_mode`` the reset
-synchronizers pass their raw reset input, so that scan controls every reset.
+synchronizers pass their raw reset input, so that scan controls every reset. Nothing
+synchronizes a reset then, so the tester changes a reset only while the clocks are stopped.
 
 ============  =====================  ==========================================================
 scan bits     domain                 chain

@@ -46,21 +46,24 @@ module test_port #(
   // Instruction register
   always_ff @(posedge wrck) begin
     if (!rst_n) begin
-      wir_shift  <= 2'b00;
-      wir_active <= 2'b00;
+      wir_shift    <= 2'b00;
+      wir_active   <= 2'b00;
+      mbist_active <= 1'b0;
     end else if (wsp_selectwir) begin
       if (wsp_capturewr)
         wir_shift <= wir_active;
       else if (wsp_shiftwr)
         wir_shift <= {wsp_wsi, wir_shift[1]};
-      else if (wsp_updatewr)
-        wir_active <= wir_shift;
+      else if (wsp_updatewr) begin
+        wir_active   <= wir_shift;
+        mbist_active <= (wir_shift == INSTR_MBIST);
+      end
     end
   end
 
-  assign mbist_active = (wir_active == INSTR_MBIST);
-
-  // The request drops as soon as wrstn is asserted, without waiting for a wrck edge
+  // The request drops as soon as wrstn is asserted, without waiting for a wrck edge. It comes
+  // from a register of its own, so that no decode of two bits can glitch into the core
+  // clock's synchronizer.
   assign mbist_instr = mbist_active & rst_n;
 
   // Bypass register
