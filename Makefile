@@ -173,11 +173,32 @@ model:
 	$(MAKE) -C murphi
 
 # sign-off of every level from a clean build
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
-signoff-dcoh_top: signoff-dcoh_slice
-$(addprefix signoff-,$(LEVELS)): signoff-%: place-%
-	signoff run signoff/$*.toml
+# Each level is built to GDS and judged whole, the slice first, since the top reads its views
+# and its own run. The project's checks then read both runs. A level that fails leaves the
+# other steps running, and the target fails at the end.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) power-sources
+signoff_level = mkdir -p $(SIGNOFF_OUT); \
+  signoff run -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) signoff/$(1).toml | tee $(SIGNOFF_OUT)/$(1).log; \
+  tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -qE '^SIGNOFF (PASS|OPEN)'
+
+signoff:
+	@status=0; \
+	for step in signoff-dcoh_slice signoff-dcoh_top checks; do \
+	  $(MAKE) --no-print-directory $$step || { echo "$$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-dcoh_slice: gds-dcoh_slice abstract-dcoh_slice
+	@$(call signoff_level,dcoh_slice)
+
+signoff-dcoh_top: gds-dcoh_top
+	@python3 scripts/power_sources.py --check --sources $(BUILD)/dcoh_top/power_sources.toml \
+	  --config signoff/dcoh_top.toml
+	@$(call signoff_level,dcoh_top)
+
+# The top's bump feed points follow its grid stage into the sign-off configuration.
+power-sources: pdn-dcoh_top
+	python3 scripts/power_sources.py --sources $(BUILD)/dcoh_top/power_sources.toml --config signoff/dcoh_top.toml
 
 .PHONY: clean
 clean:

@@ -122,9 +122,10 @@ endif
 check-floorplan-%: $(LAYOUT_BUILD)/%/place.odb
 	@$(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-check $(LAYOUT_PASS) LAYOUT_LEVEL=$*
 
-# Picture of the placed level, drawn by OpenROAD itself
-picture-%: $(LAYOUT_BUILD)/%/place.odb
-	@$(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-picture $(LAYOUT_PASS) LAYOUT_LEVEL=$*
+# Picture of the level at its latest stage, routed or placed, drawn by OpenROAD itself
+picture-%:
+	@$(MAKE) --no-print-directory -f $(LAYOUT_FLOW_DIR)/stages.mk layout-picture $(LAYOUT_PASS) LAYOUT_LEVEL=$* \
+	  PICTURE_STAGE=$(if $(wildcard $(LAYOUT_BUILD)/$*/final.def),final,place)
 
 # One stage of one level, with that level's settings
 ifdef LAYOUT_LEVEL
@@ -165,11 +166,12 @@ layout-gds:
 	exit $$status
 
 .PHONY: layout-picture
-layout-picture:
-	LEFS="$(CELL_LEFS) $(ADDITIONAL_LEFS)" DEF=$(BUILD_DIR)/place.def PICTURE=$(BUILD_DIR)/place.png \
+PICTURE_STAGE ?= place
+layout-picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
+	LEFS="$(CELL_LEFS) $(ADDITIONAL_LEFS)" DEF=$< PICTURE=$(BUILD_DIR)/$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_picture.tcl \
 	  > $(BUILD_DIR)/logs/picture.log 2>&1
-	@echo "picture in $(BUILD_DIR)/place.png"
+	@echo "picture in $(BUILD_DIR)/$(PICTURE_STAGE).png"
 
 # Inputs of each stage, besides the settings, constraints and macro views of its level
 floorplan_inputs = $(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOORPLAN_TCL) \

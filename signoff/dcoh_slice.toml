@@ -64,3 +64,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock domain crossings
+# Each reset input enters its own two-stage synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["wrstn"]
+to = ["u_test_port.u_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "the wrapper reset is asserted asynchronously and released through its synchronizer"
+
+# The MBIST instruction crosses from wrck to the core clock, and the result flag back.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_port.mbist_active"]
+to = ["u_bist_control.u_request_sync.meta"]
+gated_by = ["u_test_port.u_reset_sync.stage"]
+reason = "the decoded instruction is a register of its own, which the wrapper reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.results_valid"]
+to = ["u_test_port.u_valid_sync.meta"]
+reason = "results_valid rises once the March engines are done and stays high until the next BIST"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_march_bank0.done", "u_march_bank0.pass", "u_march_bank0.fail_addr", "u_march_bank1.done",
+  "u_march_bank1.pass", "u_march_bank1.fail_addr", "u_march_queue.u_march.done",
+  "u_march_queue.u_march.pass", "u_march_queue.u_march.fail_addr"]
+to = ["u_test_port.result_shift"]
+reason = "the results hold still once results_valid is set, and capture loads them only while its synchronized copy is high"
+
+# In the wrapper mode test_mode bypasses both synchronizers, so the tester drives each reset
+# as a synchronous input of every register behind it.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "wrstn"]
+modes = ["wrapper"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with the clocks stopped"

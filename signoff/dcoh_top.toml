@@ -91,3 +91,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# power
+# The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
+# bump feed points, written by flow/top_grid.tcl and copied by scripts/power_sources.py
+[power]
+sources.VDD = [["M9", 31.224, 35.904], ["M9", 31.224, 38.904], ["M9", 31.224, 41.904], ["M9", 31.224, 44.904], ["M9", 31.224, 47.904], ["M9", 31.224, 135.904], ["M9", 31.224, 138.904], ["M9", 31.224, 141.904], ["M9", 31.224, 144.904], ["M9", 31.224, 147.904], ["M9", 31.224, 235.904], ["M9", 31.224, 238.904], ["M9", 31.224, 241.904], ["M9", 31.224, 244.904], ["M9", 31.224, 247.904], ["M9", 81.224, 85.904], ["M9", 81.224, 88.904], ["M9", 81.224, 91.904], ["M9", 81.224, 94.904], ["M9", 81.224, 97.904], ["M9", 81.224, 185.904], ["M9", 81.224, 188.904], ["M9", 81.224, 191.904], ["M9", 81.224, 194.904], ["M9", 81.224, 197.904], ["M9", 131.224, 35.904], ["M9", 131.224, 38.904], ["M9", 131.224, 41.904], ["M9", 131.224, 44.904], ["M9", 131.224, 47.904], ["M9", 131.224, 135.904], ["M9", 131.224, 138.904], ["M9", 131.224, 141.904], ["M9", 131.224, 144.904], ["M9", 131.224, 147.904], ["M9", 131.224, 235.904], ["M9", 131.224, 238.904], ["M9", 131.224, 241.904], ["M9", 131.224, 244.904], ["M9", 131.224, 247.904], ["M9", 181.224, 85.904], ["M9", 181.224, 88.904], ["M9", 181.224, 91.904], ["M9", 181.224, 94.904], ["M9", 181.224, 97.904], ["M9", 181.224, 185.904], ["M9", 181.224, 188.904], ["M9", 181.224, 191.904], ["M9", 181.224, 194.904], ["M9", 181.224, 197.904]]
+sources.VSS = [["M9", 34.424, 85.904], ["M9", 34.424, 88.904], ["M9", 34.424, 91.904], ["M9", 34.424, 94.904], ["M9", 34.424, 97.904], ["M9", 34.424, 185.904], ["M9", 34.424, 188.904], ["M9", 34.424, 191.904], ["M9", 34.424, 194.904], ["M9", 34.424, 197.904], ["M9", 84.424, 35.904], ["M9", 84.424, 38.904], ["M9", 84.424, 41.904], ["M9", 84.424, 44.904], ["M9", 84.424, 47.904], ["M9", 84.424, 135.904], ["M9", 84.424, 138.904], ["M9", 84.424, 141.904], ["M9", 84.424, 144.904], ["M9", 84.424, 147.904], ["M9", 84.424, 235.904], ["M9", 84.424, 238.904], ["M9", 84.424, 241.904], ["M9", 84.424, 244.904], ["M9", 84.424, 247.904], ["M9", 134.424, 85.904], ["M9", 134.424, 88.904], ["M9", 134.424, 91.904], ["M9", 134.424, 94.904], ["M9", 134.424, 97.904], ["M9", 134.424, 185.904], ["M9", 134.424, 188.904], ["M9", 134.424, 191.904], ["M9", 134.424, 194.904], ["M9", 134.424, 197.904], ["M9", 184.424, 35.904], ["M9", 184.424, 38.904], ["M9", 184.424, 41.904], ["M9", 184.424, 44.904], ["M9", 184.424, 47.904], ["M9", 184.424, 135.904], ["M9", 184.424, 138.904], ["M9", 184.424, 141.904], ["M9", 184.424, 144.904], ["M9", 184.424, 147.904], ["M9", 184.424, 235.904], ["M9", 184.424, 238.904], ["M9", 184.424, 241.904], ["M9", 184.424, 244.904], ["M9", 184.424, 247.904]]
+# end of bump feed points
+
+# clock domain crossings
+# Each reset input enters its own two-stage synchronizers. The register reset has two, one
+# in the register block and one for the epoch, both on csr_clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+to = ["u_csr_regs.u_csr_reset.stage", "u_register_reset.stage"]
+modes = ["func", "bist"]
+reason = "the register reset is asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["wrstn"]
+to = ["u_test_port.u_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "the wrapper reset is asserted asynchronously and released through its synchronizer"
+
+# Every slice synchronizes the wrapper reset again, in its own run.
+[[crossing]]
+scheme = "other"
+from = ["wrstn"]
+to = ["g_slice[*].u_slice.wrstn"]
+reason = "each slice takes the raw wrapper reset into a synchronizer of its own, which the slice's own run checks"
+
+# The MBIST instruction crosses from wrck to the core clock, and the result flag back.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_port.mbist_active"]
+to = ["u_bist_control.u_request_sync.meta"]
+gated_by = ["u_test_port.u_reset_sync.stage"]
+reason = "the decoded instruction is a register of its own, which the wrapper reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.results_valid"]
+to = ["u_test_port.u_valid_sync.meta"]
+reason = "results_valid rises once the March engines are done and stays high until the next BIST"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_march_beat0.done", "u_march_beat0.pass", "u_march_beat0.fail_addr", "u_march_beat1.done",
+  "u_march_beat1.pass", "u_march_beat1.fail_addr"]
+to = ["u_test_port.result_shift"]
+reason = "the results hold still once results_valid is set, and capture loads them only while its synchronized copy is high"
+
+# In the wrapper mode test_mode bypasses the synchronizers, so the tester drives each reset
+# as a synchronous input of every register behind it.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "csr_rst_n", "wrstn"]
+modes = ["wrapper"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with the clocks stopped"
