@@ -11,8 +11,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Floorplan
 export CORE_UTILIZATION = 53
 export CORE_UTILIZATION_TOLERANCE = 2.5
+# Repair, hold buffers and the clock tree grew the cell area by 14.9% from placement to
+# the routed slice (run r11), so the outline allows for 14%.
 export TREE_GROWTH_MARGIN = 3
-export REPAIR_GROWTH_MARGIN = 7
+export REPAIR_GROWTH_MARGIN = 11
 export DIE_SNAP_Y = 0.032 0.128
 export CORE_MARGIN = 0.540
 export PLACE_SITE = asap7sc7p5t

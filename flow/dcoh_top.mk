@@ -15,7 +15,9 @@ export FLOORPLAN_TCL = $(FLOW_DIR)/top_floorplan.tcl
 export CORE_UTILIZATION = 55
 export CORE_UTILIZATION_TOLERANCE = 8
 export UTILIZATION_EXCLUDES = dcoh_slice
-export REPAIR_GROWTH_MARGIN = 7
+# Repair and the clock tree grew the spine's cell area by 25% from placement to the routed
+# top (run r11), most of it hold buffers on scan paths, so the spine allows for 22%.
+export REPAIR_GROWTH_MARGIN = 19
 export TREE_GROWTH_MARGIN = 3
 export EDGE_MARGIN = 0.576
 export SLICE_CHANNEL = 9.984
