@@ -83,6 +83,13 @@ reason = "the wrapper reset is asserted asynchronously and released through its 
 
 # The MBIST instruction crosses from wrck to the core clock, and the result flag back.
 [[crossing]]
+scheme = "reset"
+from = ["u_test_port.u_reset_sync.stage[1]"]
+to = ["u_bist_control.u_request_sync.meta"]
+modes = ["func", "bist"]
+reason = "the wrapper port's synchronized reset clears the MBIST request at once and reaches the core clock only through the request's synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_test_port.mbist_active"]
 to = ["u_bist_control.u_request_sync.meta"]

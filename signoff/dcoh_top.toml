@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by flow/top_grid.tcl and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 31.224, 35.904], ["M9", 31.224, 38.904], ["M9", 31.224, 41.904], ["M9", 31.224, 44.904], ["M9", 31.224, 47.904], ["M9", 31.224, 135.904], ["M9", 31.224, 138.904], ["M9", 31.224, 141.904], ["M9", 31.224, 144.904], ["M9", 31.224, 147.904], ["M9", 31.224, 235.904], ["M9", 31.224, 238.904], ["M9", 31.224, 241.904], ["M9", 31.224, 244.904], ["M9", 31.224, 247.904], ["M9", 81.224, 85.904], ["M9", 81.224, 88.904], ["M9", 81.224, 91.904], ["M9", 81.224, 94.904], ["M9", 81.224, 97.904], ["M9", 81.224, 185.904], ["M9", 81.224, 188.904], ["M9", 81.224, 191.904], ["M9", 81.224, 194.904], ["M9", 81.224, 197.904], ["M9", 131.224, 35.904], ["M9", 131.224, 38.904], ["M9", 131.224, 41.904], ["M9", 131.224, 44.904], ["M9", 131.224, 47.904], ["M9", 131.224, 135.904], ["M9", 131.224, 138.904], ["M9", 131.224, 141.904], ["M9", 131.224, 144.904], ["M9", 131.224, 147.904], ["M9", 131.224, 235.904], ["M9", 131.224, 238.904], ["M9", 131.224, 241.904], ["M9", 131.224, 244.904], ["M9", 131.224, 247.904], ["M9", 181.224, 85.904], ["M9", 181.224, 88.904], ["M9", 181.224, 91.904], ["M9", 181.224, 94.904], ["M9", 181.224, 97.904], ["M9", 181.224, 185.904], ["M9", 181.224, 188.904], ["M9", 181.224, 191.904], ["M9", 181.224, 194.904], ["M9", 181.224, 197.904]]
-sources.VSS = [["M9", 34.424, 85.904], ["M9", 34.424, 88.904], ["M9", 34.424, 91.904], ["M9", 34.424, 94.904], ["M9", 34.424, 97.904], ["M9", 34.424, 185.904], ["M9", 34.424, 188.904], ["M9", 34.424, 191.904], ["M9", 34.424, 194.904], ["M9", 34.424, 197.904], ["M9", 84.424, 35.904], ["M9", 84.424, 38.904], ["M9", 84.424, 41.904], ["M9", 84.424, 44.904], ["M9", 84.424, 47.904], ["M9", 84.424, 135.904], ["M9", 84.424, 138.904], ["M9", 84.424, 141.904], ["M9", 84.424, 144.904], ["M9", 84.424, 147.904], ["M9", 84.424, 235.904], ["M9", 84.424, 238.904], ["M9", 84.424, 241.904], ["M9", 84.424, 244.904], ["M9", 84.424, 247.904], ["M9", 134.424, 85.904], ["M9", 134.424, 88.904], ["M9", 134.424, 91.904], ["M9", 134.424, 94.904], ["M9", 134.424, 97.904], ["M9", 134.424, 185.904], ["M9", 134.424, 188.904], ["M9", 134.424, 191.904], ["M9", 134.424, 194.904], ["M9", 134.424, 197.904], ["M9", 184.424, 35.904], ["M9", 184.424, 38.904], ["M9", 184.424, 41.904], ["M9", 184.424, 44.904], ["M9", 184.424, 47.904], ["M9", 184.424, 135.904], ["M9", 184.424, 138.904], ["M9", 184.424, 141.904], ["M9", 184.424, 144.904], ["M9", 184.424, 147.904], ["M9", 184.424, 235.904], ["M9", 184.424, 238.904], ["M9", 184.424, 241.904], ["M9", 184.424, 244.904], ["M9", 184.424, 247.904]]
+sources.VDD = [["M9", 32.216, 39.040], ["M9", 32.216, 42.040], ["M9", 32.216, 45.040], ["M9", 32.216, 48.040], ["M9", 32.216, 51.040], ["M9", 32.216, 139.040], ["M9", 32.216, 142.040], ["M9", 32.216, 145.040], ["M9", 32.216, 148.040], ["M9", 32.216, 151.040], ["M9", 32.216, 239.040], ["M9", 32.216, 242.040], ["M9", 32.216, 245.040], ["M9", 32.216, 248.040], ["M9", 32.216, 251.040], ["M9", 82.216, 89.040], ["M9", 82.216, 92.040], ["M9", 82.216, 95.040], ["M9", 82.216, 98.040], ["M9", 82.216, 101.040], ["M9", 82.216, 189.040], ["M9", 82.216, 192.040], ["M9", 82.216, 195.040], ["M9", 82.216, 198.040], ["M9", 82.216, 201.040], ["M9", 132.216, 39.040], ["M9", 132.216, 42.040], ["M9", 132.216, 45.040], ["M9", 132.216, 48.040], ["M9", 132.216, 51.040], ["M9", 132.216, 139.040], ["M9", 132.216, 142.040], ["M9", 132.216, 145.040], ["M9", 132.216, 148.040], ["M9", 132.216, 151.040], ["M9", 132.216, 239.040], ["M9", 132.216, 242.040], ["M9", 132.216, 245.040], ["M9", 132.216, 248.040], ["M9", 132.216, 251.040], ["M9", 182.216, 89.040], ["M9", 182.216, 92.040], ["M9", 182.216, 95.040], ["M9", 182.216, 98.040], ["M9", 182.216, 101.040], ["M9", 182.216, 189.040], ["M9", 182.216, 192.040], ["M9", 182.216, 195.040], ["M9", 182.216, 198.040], ["M9", 182.216, 201.040]]
+sources.VSS = [["M9", 35.416, 89.040], ["M9", 35.416, 92.040], ["M9", 35.416, 95.040], ["M9", 35.416, 98.040], ["M9", 35.416, 101.040], ["M9", 35.416, 189.040], ["M9", 35.416, 192.040], ["M9", 35.416, 195.040], ["M9", 35.416, 198.040], ["M9", 35.416, 201.040], ["M9", 85.416, 39.040], ["M9", 85.416, 42.040], ["M9", 85.416, 45.040], ["M9", 85.416, 48.040], ["M9", 85.416, 51.040], ["M9", 85.416, 139.040], ["M9", 85.416, 142.040], ["M9", 85.416, 145.040], ["M9", 85.416, 148.040], ["M9", 85.416, 151.040], ["M9", 85.416, 239.040], ["M9", 85.416, 242.040], ["M9", 85.416, 245.040], ["M9", 85.416, 248.040], ["M9", 85.416, 251.040], ["M9", 135.416, 89.040], ["M9", 135.416, 92.040], ["M9", 135.416, 95.040], ["M9", 135.416, 98.040], ["M9", 135.416, 101.040], ["M9", 135.416, 189.040], ["M9", 135.416, 192.040], ["M9", 135.416, 195.040], ["M9", 135.416, 198.040], ["M9", 135.416, 201.040], ["M9", 185.416, 39.040], ["M9", 185.416, 42.040], ["M9", 185.416, 45.040], ["M9", 185.416, 48.040], ["M9", 185.416, 51.040], ["M9", 185.416, 139.040], ["M9", 185.416, 142.040], ["M9", 185.416, 145.040], ["M9", 185.416, 148.040], ["M9", 185.416, 151.040], ["M9", 185.416, 239.040], ["M9", 185.416, 242.040], ["M9", 185.416, 245.040], ["M9", 185.416, 248.040], ["M9", 185.416, 251.040]]
 # end of bump feed points
 
 # clock domain crossings
@@ -132,6 +132,13 @@ to = ["g_slice[*].u_slice.wrstn"]
 reason = "each slice takes the raw wrapper reset into a synchronizer of its own, which the slice's own run checks"
 
 # The MBIST instruction crosses from wrck to the core clock, and the result flag back.
+[[crossing]]
+scheme = "reset"
+from = ["u_test_port.u_reset_sync.stage[1]"]
+to = ["u_bist_control.u_request_sync.meta"]
+modes = ["func", "bist"]
+reason = "the wrapper port's synchronized reset clears the MBIST request at once and reaches the core clock only through the request's synchronizer"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_test_port.mbist_active"]
