@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir
+CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources
 
 include tools/checks.mk
 
@@ -224,3 +224,12 @@ check-flat-ir:
 
 check-flat-ir-bad:
 	@$(call expect_failure,flat-ir,$(call flat_ir,tests/cases/flat_ir_over/top,tests/cases/flat_ir_over/slice),flat ir VDD)
+
+# bump feed points in the top's sign-off configuration, against its grid stage
+check-power-sources:
+	@python3 scripts/power_sources.py --check --sources $(BUILD)/dcoh_top/power_sources.toml \
+	  --config signoff/dcoh_top.toml
+
+check-power-sources-bad:
+	@$(call expect_failure,power-sources,python3 scripts/power_sources.py --check \
+	  --sources tests/cases/power_sources_grid.toml --config tests/cases/power_sources_stale.toml,power sources)
