@@ -368,6 +368,19 @@ module dcoh_tb;
     if (ports_must_close && rst_n === 1'b1 && acc_req_ready !== 4'b0)
       fail($sformatf("acc_req_ready %b while the top is in its BIST state", acc_req_ready));
 
+  // csr_clk edges since csr_rst_n was last released, and the edge of the first read transfer after it
+  int csr_edges = 0;
+  int csr_first_read_edge = 0;
+  always @(posedge csr_clk)
+    if (csr_rst_n !== 1'b1) begin
+      csr_edges = 0;
+      csr_first_read_edge = 0;
+    end else begin
+      csr_edges++;
+      if (csr_first_read_edge == 0 && axil_arvalid === 1'b1 && axil_arready === 1'b1)
+        csr_first_read_edge = csr_edges;
+    end
+
   task automatic tick(int count = 1);
     repeat (count) @(posedge clk);
   endtask
@@ -509,6 +522,21 @@ module dcoh_tb;
                      result[28:22]));
   endfunction
 
+  // the clk cycle of the last capture on the wrapper port
+  longint unsigned captured_at = 0;
+  always @(posedge wrck)
+    if (wsp_capturewr === 1'b1)
+      captured_at = cycle;
+
+  function automatic void check_march_not_done(int slice, logic [28:0] result, longint unsigned earliest_start);
+    if (captured_at < earliest_start + 2400 && (result[0] || result[10]))
+      fail($sformatf("slice %0d bias BIST done %0d cycles after its March could begin (result %08h)", slice,
+                     longint'(captured_at) - longint'(earliest_start), result));
+    if (captured_at < earliest_start + 1200 && result[20])
+      fail($sformatf("slice %0d queue SRAM BIST done %0d cycles after its March could begin (result %08h)", slice,
+                     longint'(captured_at) - longint'(earliest_start), result));
+  endfunction
+
   function automatic void check_top_result(logic [15:0] result);
     if (!(result[1] && result[7:2] == 0))
       fail($sformatf("recall beat 0 SRAM BIST: pass %0d, first failing address %0d", result[1], result[7:2]));
@@ -604,6 +632,18 @@ module dcoh_tb;
         return;
       end
     end
+  endtask
+
+  // once the top has left its BIST state, a snoop is taken at once
+  task automatic expect_snoop_taken(input logic [27:0] line, input string what);
+    int waited = 0;
+    host_snoop_queue.push_back(line);
+    while (!snoop_taken_at.exists(line) && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!snoop_taken_at.exists(line))
+      fail($sformatf("%s: snoop of %s not taken within 40 cycles", what, line_text(line)));
   endtask
 
   function automatic bit host_owns(logic [27:0] line);
@@ -803,6 +843,37 @@ module dcoh_tb;
     $display("device-bias read latency: %0d probes, mean %0.2f, largest %0d cycles", latency_count,
              real'(latency_sum) / real'(latency_count), max_latency);
     $display("FIGURE device_read_latency %0d", max_latency);
+
+    // Four ports streaming into one slice share it evenly under its round-robin arbiter. Each
+    // port keeps requests waiting all through the window.
+    for (int s = 0; s < PORTS; s++) begin
+      longint unsigned at_start [PORTS];
+      longint unsigned taken [PORTS];
+      longint unsigned least;
+      longint unsigned most;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 90; i++)
+          send(p, random_line(device[s]), 4'($urandom_range(1)));
+      tick(40);
+      for (int p = 0; p < PORTS; p++)
+        at_start[p] = accepted_port[p];
+      tick(200);
+      least = 200;
+      most = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        taken[p] = accepted_port[p] - at_start[p];
+        if (taken[p] < least)
+          least = taken[p];
+        if (taken[p] > most)
+          most = taken[p];
+      end
+      $display("slice %0d shared by four ports over 200 cycles: %0d %0d %0d %0d", s, taken[0], taken[1], taken[2],
+               taken[3]);
+      if (most - least > 2 || least < 40)
+        fail($sformatf("slice %0d arbiter served the ports %0d %0d %0d %0d times in 200 cycles", s, taken[0],
+                       taken[1], taken[2], taken[3]));
+      wait_idle(600, "four ports into one slice");
+    end
     finish_run(1000);
   endtask
 
@@ -831,6 +902,30 @@ module dcoh_tb;
     $display("random traffic rate: %0.3f requests per cycle", real'(accepted_total - start_count) /
              real'(cycle - start_cycle));
     wait_idle(5000, "random traffic at full rate");
+
+    // Every memory port stops while all ports send, so that each slice stores commands until
+    // its request queue is full. They then leave in order.
+    for (int p = 0; p < PORTS; p++)
+      mem_stall[p] = 1'b1;
+    for (int k = 0; k < 200; k++)
+      for (int p = 0; p < PORTS; p++)
+        send(p, random_line(device[(p + k) % PORTS]), 4'($urandom_range(1)));
+    tick(400);
+    begin
+      int stored [PORTS];
+      for (int s = 0; s < PORTS; s++)
+        stored[s] = 0;
+      foreach (requests[id])
+        stored[slice_of(requests[id].request[27:0])]++;
+      $display("requests waiting per slice behind stalled memory ports: %0d %0d %0d %0d", stored[0], stored[1],
+               stored[2], stored[3]);
+      for (int s = 0; s < PORTS; s++)
+        if (stored[s] < QUEUE_SLOTS)
+          fail($sformatf("only %0d requests wait for slice %0d, its request queue is not full", stored[s], s));
+    end
+    for (int p = 0; p < PORTS; p++)
+      mem_stall[p] = 1'b0;
+    wait_idle(3000, "commands stored behind stalled memory ports");
 
     // stalls everywhere, snoops to other granules and into two new flips
     for (int p = 0; p < PORTS; p++) begin
@@ -878,6 +973,7 @@ module dcoh_tb;
     logic [16:0] pending_granule;
     logic [27:0] pending_line;
     logic [27:0] racing_line;
+    logic [27:0] taken_line;
     longint unsigned started;
     int placed;
 
@@ -901,7 +997,15 @@ module dcoh_tb;
     end
     host_plan[held_line] = '{dirty: 1'b1, place: PLACE_AFTER};
     host_data_hold[held_line] = 1'b1;
+    for (int i = 200; i < 300; i++)
+      host_plan[line_in(snooped_granule, i)] = '{dirty: 1'b1, place: byte'(PLACE_BEFORE + i % 3)};
     host_snoop_dirty_permille = 1000;
+
+    // a snoop decided before the dirty granule's flip, its answer held until the flip has line 0
+    taken_line = line_in(dirty_granule, 0);
+    host_rsp_ready_permille = 0;
+    host_snoop_queue.push_back(taken_line);
+    wait_answer_valid(300, "snoop answer held ahead of a flip");
 
     send(0, line_in(clean_granule, 0));
     send(1, line_in(dirty_granule, 7), 4'd1);
@@ -909,6 +1013,29 @@ module dcoh_tb;
     send(3, line_in(snooped_granule, 9));
     send(0, line_in(clean_granule, 2047), 4'd1);
     send(1, line_in(dirty_granule, 7));
+    release_answer(taken_line, "snoop answer held ahead of a flip");
+
+    // Memory ports 1 and 3 stop in mid-flip, so that dirty lines must wait for write-back
+    // credits instead of overrunning the controller.
+    fork
+      begin
+        int waiting_lines;
+        while (next_line[snooped_granule] < 200)
+          @(posedge clk);
+        mem_stall[1] = 1'b1;
+        mem_stall[3] = 1'b1;
+        tick(150);
+        waiting_lines = 0;
+        for (int e = 0; e < RECALL_ENTRIES; e++)
+          if (recall[e].busy && recall[e].beats == 2'b11 && !recall[e].wb_started && slice_of(recall[e].line) == 2'd3)
+            waiting_lines++;
+        note($sformatf("%0d dirty lines of slice 3 wait for write-back credits at the end of the stall", waiting_lines));
+        if (waiting_lines == 0)
+          fail("the stall of memory port 3 left no dirty line waiting for a write-back credit");
+        mem_stall[1] = 1'b0;
+        mem_stall[3] = 1'b0;
+      end
+    join_none
 
     // a snoop between a dirty response and its data waits for the write-back
     wait_host_event(held_line, 1, 12000, "dirty response of the held line");
@@ -918,14 +1045,23 @@ module dcoh_tb;
       fail("snoop answered before the dirty line's data was written back");
     host_data_hold.delete(held_line);
 
-    // a snoop of a line already done and of one not yet asked for
+    // A snoop of a line already done and of one not yet asked for. Their answers are held past
+    // the flip's last line, and the flip must wait for them with its request held.
     wait_host_event(done_line, 1, 12000, "response of a done line");
     tick(20);
+    host_rsp_ready_permille = 0;
     host_snoop_queue.push_back(done_line);
     host_snoop_queue.push_back(later_line);
+    wait_host_event(line_in(snooped_granule, LINES_PER_GRANULE - 1), 1, 12000, "response of the last line");
+    tick(100);
+    if (waiting[snooped_granule] != 1 || is_device(snooped_granule))
+      fail($sformatf("granule %05h released its request while two snoop answers waited for the host",
+                     snooped_granule));
+    host_rsp_ready_permille = 1000;
     wait_idle(16000, "flips with snoops");
-    if (extra_requests_seen < 3)
-      fail($sformatf("only %0d extra ownership requests after three snoops into flips", extra_requests_seen));
+    if (extra_requests_seen < 4)
+      fail($sformatf("only %0d extra ownership requests after four snoops into flips", extra_requests_seen));
+    expect_request_after_answer(taken_line, dirty_granule, "flip after a snoop answer held ahead of it");
 
     // finished flips stay device-biased
     started = flips_started;
@@ -1139,8 +1275,10 @@ module dcoh_tb;
     int granules_total;
     int flipping;
     logic [6:0] stale [$];
+    logic [16:0] tracked [$];
+    longint unsigned started;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 14000;
     power_up();
     device0 = make_granule(0, 6, 0, 50);
     device1 = make_granule(1, 6, 0, 51);
@@ -1218,13 +1356,53 @@ module dcoh_tb;
     wait_idle(2000, "old-epoch responses");
     if (drops_expected != stale.size())
       fail($sformatf("%0d of %0d old-epoch responses counted", drops_expected, stale.size()));
+
+    // Forty flips at once in every slice, their granules mostly ones in the bits that the
+    // tracker compares. Eight take over snoops whose answers wait, and every flip gets a snoop
+    // of one line. A second request to each granule must join its flip and start no other. A
+    // core reset ends the flips.
+    host_stale_tags.delete();
+    started = flips_started;
+    for (int i = 0; i < 40; i++)
+      for (int s = 0; s < PORTS; s++)
+        tracked.push_back(make_granule(s, 63 - i, 1, 255 - (i % 2)));
+    host_rsp_ready_permille = 0;
+    for (int i = 0; i < SNOOP_LIMIT; i++)
+      host_snoop_queue.push_back(line_in(tracked[i], 0));
+    wait_answer_valid(300, "snoop answers held ahead of the flips");
+    foreach (tracked[i])
+      send(i % PORTS, line_in(tracked[i], 0));
+    foreach (tracked[i])
+      send(i % PORTS, random_line(tracked[i]), 4'($urandom_range(1)), i < PORTS ? 20 : 0);
+    tick(200);
+    host_rsp_ready_permille = 1000;
+    foreach (tracked[i])
+      host_snoop_queue.push_back(line_in(tracked[i], 3));
+    tick(1300);
+    $display("%0d flips started for %0d granules", flips_started - started, tracked.size());
+    if (flips_started - started != tracked.size())
+      fail($sformatf("%0d flips started for %0d granules", flips_started - started, tracked.size()));
+    core_reset_pulse(10);
+    stale = host_stale_tags;
+    foreach (stale[i]) begin
+      raw_message_t message;
+      message = '0;
+      message.tag = stale[i];
+      host_inject.push_back(message);
+    end
+    wait_open(600, "after the second core reset");
+    wait_idle(2000, "old-epoch responses after the second reset");
+    if (drops_expected != stale.size())
+      fail($sformatf("%0d of %0d old-epoch responses counted after the second reset", drops_expected, stale.size()));
     finish_run(1000);
   endtask
 
-  // BIST at both levels during traffic and a flip, then a slice's BIST cut by wrstn.
+  // BIST at both levels during traffic and a flip, then two slices' BIST, one left by a new
+  // instruction and one cut by wrstn.
   task automatic test_bist();
     logic [1:0] all_mbist [PORTS];
     logic [1:0] all_bypass [PORTS];
+    logic [1:0] held_mbist [PORTS];
     logic [1:0] slice1_mbist [PORTS];
     logic [15:0] top_result;
     logic [28:0] slice_result [PORTS];
@@ -1233,12 +1411,17 @@ module dcoh_tb;
     logic [16:0] flipping;
     longint unsigned started;
     longint unsigned entered;
+    longint unsigned flip_end;
+    logic [16:0] busy_granule;
+    int unsigned held_ids [2];
+    int unsigned answered;
     bit done;
     int polls;
 
     watchdog_cycles = 40000;
     all_mbist = '{WIR_MBIST, WIR_MBIST, WIR_MBIST, WIR_MBIST};
     all_bypass = '{WIR_BYPASS, WIR_BYPASS, WIR_BYPASS, WIR_BYPASS};
+    held_mbist = '{WIR_BYPASS, WIR_MBIST, WIR_BYPASS, WIR_MBIST};
     slice1_mbist = '{WIR_BYPASS, WIR_MBIST, WIR_BYPASS, WIR_BYPASS};
     power_up();
     device0 = make_granule(0, 7, 0, 90);
@@ -1271,7 +1454,20 @@ module dcoh_tb;
       for (int i = 0; i < 50; i++)
         send(p, random_line(p == 0 ? device0 : device1), 4'($urandom_range(1)));
     expect_status(1'b1, 1'b1, "top BIST state");
-    tick(3000);
+
+    // March C- makes ten accesses to each word, so no bias bank (256 words) can be done 2,400
+    // cycles after its March may have begun, nor the queue SRAM (128 words) after 1,200. Slice 2
+    // starts only once its flip has finished.
+    while (cycle < entered + 900)
+      @(posedge clk);
+    read_results(1'b1, 4'hF, top_result, slice_result);
+    for (int s = 0; s < PORTS; s++)
+      check_march_not_done(s, slice_result[s], entered);
+    while (!is_device(flipping) && cycle < entered + 6000)
+      @(posedge clk);
+    flip_end = cycle;
+    read_results(1'b1, 4'hF, top_result, slice_result);
+    check_march_not_done(2, slice_result[2], flip_end);
     done = 1'b0;
     polls = 0;
     while (!done && polls < 8) begin
@@ -1325,32 +1521,70 @@ module dcoh_tb;
     ports_must_close = 1'b0;
     set_instructions(WIR_BYPASS, all_bypass);
     wait_open(600, "after BIST");
+    expect_snoop_taken(line_in(make_granule(3, 7, 1, 96), 2), "after BIST");
     expect_status(1'b1, 1'b0, "after BIST");
+
+    // The top enters its BIST state while the flips run and leaves it before its March could
+    // start. No March may follow the exit, since the dirty lines of the flips pass through the
+    // recall SRAMs, and the result register never shows a failure of a healthy SRAM.
+    set_instructions(WIR_MBIST, all_bypass);
+    tick(30);
+    ports_must_close = 1'b1;
+    expect_status(1'b1, 1'b1, "top BIST state during flips");
+    read_results(1'b1, 4'h0, top_result, slice_result);
+    if ((top_result[0] && !(top_result[1] && top_result[7:2] == 0)) ||
+        (top_result[8] && !(top_result[9] && top_result[15:10] == 0)))
+      fail($sformatf("top BIST result %04h shows a failure of a healthy SRAM", top_result));
+    ports_must_close = 1'b0;
+    set_instructions(WIR_BYPASS, all_bypass);
+    wait_open(600, "after a BIST state left before March");
+    expect_snoop_taken(line_in(make_granule(3, 7, 1, 96), 3), "after a BIST state left before March");
     wait_idle(8000, "traffic after BIST");
     if (flips_started != started + 2)
       fail($sformatf("requests after BIST started %0d flips, expected 2", flips_started - started));
 
-    // a slice's BIST cut by wrstn in the middle of March, traffic going on elsewhere
+    // Slices 1 and 3 in their BIST state, with traffic going on elsewhere and slice 3 still busy
+    // with a flip. A request to each of them waits until it reopens, and so does a snoop to
+    // slice 1, which runs March. Slice 3 may still take snoops before its March.
     acc_valid_permille[0] = 1000;
     for (int i = 0; i < 300; i++)
       send(0, random_line(device0), 4'($urandom_range(1)));
-    set_instructions(WIR_BYPASS, slice1_mbist);
+    busy_granule = make_granule(3, 7, 0, 97);
+    send(3, line_in(busy_granule, 0));
+    while (state[busy_granule] == G_HOST)
+      @(posedge clk);
+    set_instructions(WIR_BYPASS, held_mbist);
+    entered = cycle;
     tick(200);
-    read_results(1'b0, 4'b0010, top_result, slice_result);
-    if (slice_done(slice_result[1]))
-      $display("note: slice 1 March had finished before wrstn");
+    started = flips_started;
+    answered = snoops_answered;
+    held_ids[0] = next_id;
+    send(1, random_line(device1));
+    held_ids[1] = next_id;
+    send(3, line_in(make_granule(3, 7, 0, 93), 1));
+    host_snoop_queue.push_back(line_in(make_granule(1, 7, 1, 94), 1));
+    read_results(1'b0, 4'b1010, top_result, slice_result);
+    if (slice_done(slice_result[1]) || slice_done(slice_result[3]))
+      $display("note: the March of slice 1 or 3 had finished before wrstn");
+    if (!requests.exists(held_ids[0]) || !requests.exists(held_ids[1]) || flips_started != started)
+      fail("a slice in its BIST state took a request");
+    if (snoops_answered != answered)
+      fail($sformatf("%0d snoops answered by a slice running March", snoops_answered - answered));
+
+    // slice 3 leaves by a new instruction once its flip is done, slice 1 by wrstn
+    while (!is_device(busy_granule) && cycle < entered + 6000)
+      @(posedge clk);
+    set_instructions(WIR_BYPASS, slice1_mbist);
+    on_slice_clear(3);
     @(negedge wrck);
     #(3.0);
     wrstn = 1'b0;
     on_slice_clear(1);
     tick(60);
     wrstn = 1'b1;
-    tick(100);
-    started = flips_started;
-    send(1, random_line(device1));
-    wait_idle(8000, "request after wrstn");
-    if (flips_started != started + 1)
-      fail("a request after wrstn cut BIST did not start a flip");
+    wait_idle(10000, "requests held through BIST");
+    if (flips_started != started + 2)
+      fail($sformatf("requests held through BIST cut by wrstn started %0d flips, expected 2", flips_started - started));
     finish_run(2000);
   endtask
 
@@ -1552,6 +1786,8 @@ module dcoh_tb;
     wsp_op_t wsp;
     logic [255:0] shifted_out;
     logic [23:0] pattern;
+    logic [9:0] wir_patterns [3];
+    logic [9:0] expected_wir;
     longint unsigned previous;
     longint unsigned released_at;
     bit found;
@@ -1597,8 +1833,54 @@ module dcoh_tb;
                        result.read_resp, flips_completed));
       $display("first register read after csr_rst_n answered %0d cycles after the release", cycle - released_at);
     end
+
+    // The two-stage synchronizer releases the register port at the second csr_clk edge, and a
+    // read on show from the first edge on transfers at the third.
+    if (csr_first_read_edge != 3)
+      fail($sformatf("first read after csr_rst_n transferred at csr_clk edge %0d after the release, expected 3",
+                     csr_first_read_edge));
     if (accepted_total - previous < 20)
       fail("core traffic stopped during csr_rst_n");
+
+    // The ten instruction bits come out ten shifts after they went in, and an update copies
+    // them without touching the shift path. A capture loads the active instructions, so that
+    // a capture and update in a row keep them. Every code here is a bypass code.
+    wir_patterns = '{10'b10_11_00_10_11, 10'b11_10_11_00_10, 10'b00_00_11_11_10};
+    expected_wir = 10'b0;
+    for (int k = 0; k < 3; k++) begin
+      wsp = '0;
+      wsp.select_wir = 1'b1;
+      wsp.bits = 10;
+      wsp.update = k < 2;
+      wsp.data_in[9:0] = wir_patterns[k];
+      wsp_run(wsp, shifted_out);
+      if (shifted_out[9:0] !== expected_wir)
+        fail($sformatf("instruction path shifted out %03h, expected %03h", shifted_out[9:0], expected_wir));
+      expected_wir = wir_patterns[k];
+    end
+    wsp = '0;
+    wsp.select_wir = 1'b1;
+    wsp.capture = 1'b1;
+    wsp.update = 1'b1;
+    wsp_run(wsp, shifted_out);
+    wsp = '0;
+    wsp.select_wir = 1'b1;
+    wsp.capture = 1'b1;
+    wsp.bits = 10;
+    wsp.data_in[9:0] = wir_patterns[2];
+    wsp_run(wsp, shifted_out);
+    if (shifted_out[9:0] !== wir_patterns[1])
+      fail($sformatf("instruction capture after a capture and update shifted out %03h, expected the active %03h",
+                     shifted_out[9:0], wir_patterns[1]));
+
+    // five bypass registers between wsi and wso
+    wsp = '0;
+    wsp.bits = 13;
+    wsp.data_in[12:0] = 13'h15A6;
+    wsp_run(wsp, shifted_out);
+    if (shifted_out[12:5] !== 8'hA6)
+      fail($sformatf("data path in bypass shifted out %04h for %04h, expected five bits of delay", shifted_out[12:0],
+                     13'h15A6));
 
     // wrstn: fill the wrapper registers with ones, reset them in mid-traffic
     wsp = '0;
