@@ -407,8 +407,10 @@ to ``wsp_wso``. With ``wsp_selectwir`` high the five instruction registers form 
 ten bits. The control signals act at the rising edge of ``wrck``. ``wsp_wso`` shows bit 0 of
 the register that was selected at the previous rising edge, so a shift sequence starts one
 edge after ``wsp_selectwir`` takes its value (a capture cycle serves). Capture loads the selected
-register, shift moves it one bit towards ``wso`` (from the most significant bit end at
-``wsi``), and update copies the instruction shift register into the active instruction.
+register, and the instruction shift register takes the active instruction. Shift moves the
+selected register one bit towards ``wso`` (from the most significant bit end at ``wsi``), and
+update copies the instruction shift register into the active instruction. Capture, shift and
+update are asserted one at a time.
 
 ==========  ========  ===================================================================
 WIR         name      data register and action
