@@ -108,3 +108,46 @@ close $grid_report
 
 write_db $::env(BUILD_DIR)/pdn.odb
 write_def $::env(BUILD_DIR)/pdn.def
+
+# Feed points for sign-off
+# Each bump feeds every M9 stripe of its net that its pad covers, at points spread over the
+# pad's height, on the stripes as built.
+if {[info exists ::bumps]} {
+  set pad [expr {$::env(BUMP_PAD) * $dbu}]
+  set sources [open $::env(BUILD_DIR)/power_sources.toml w]
+  puts $sources "# Bump feed points of $::env(DESIGN_NAME), written by flow/pdn.tcl"
+  puts $sources "\[power\]"
+  foreach net_name {VDD VSS} {
+    set stripes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend stripes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set points {}
+    foreach bump $::bumps {
+      lassign $bump bump_net x y
+      if {$bump_net ne $net_name} {
+        continue
+      }
+      set covered 0
+      foreach stripe $stripes {
+        lassign $stripe x1 x2 y1 y2
+        if {$x1 >= $x - $pad / 2 && $x2 <= $x + $pad / 2 && $y1 <= $y - $pad / 2 && $y2 >= $y + $pad / 2} {
+          incr covered
+          foreach step {-0.375 -0.1875 0 0.1875 0.375} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2.0 / $dbu}] \
+              [expr {($y + $step * $pad) / $dbu}]]
+          }
+        }
+      }
+      if {$covered == 0} {
+        error "no M9 stripe of $net_name lies under the bump at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+      }
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  }
+  close $sources
+}

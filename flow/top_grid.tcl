@@ -55,11 +55,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
   -pitch $m7_pitch -offset [expr {$m7_first - $core_left}] -starts_with POWER -extend_to_boundary
 
 # Mesh
-# M8 and M9 pairs are centred on the bump rows and columns, with one more pair halfway
-# between them, so that every bump lands on a stripe of its own net.
-set mesh_width 1.6
-set mesh_spacing 1.6
+# M8 and M9 alternate VDD and VSS evenly, with a VDD and VSS pair centred on every bump row
+# and column, so that every bump lands on stripes of its own net. The top routes no signal
+# above M7, so the mesh can be dense: the thin M8 and M9 carry the current of all four slices
+# from the bumps.
+# Stripes of 1 um and wider need 1 um of spacing.
+set mesh_width 1.5
 set mesh_pitch $::env(PDN_MESH_PITCH)
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set pair_offset [expr {($mesh_width + $mesh_spacing) / 2.0}]
 set m9_first [expr {$first_column - $pair_offset - floor(($first_column - $pair_offset - $core_left - $mesh_width) / $mesh_pitch) * $mesh_pitch}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -85,28 +88,13 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name recall -voltage_domains CORE -macro -cells fakeram7_64x256 -halo $::env(MACRO_PLACE_HALO)
 add_pdn_connect -grid recall -layers {M4 M5}
 
-# Feed points for sign-off
-# Each bump feeds the stripe of its net under it, at points spread over the pad's height.
-set pad $::env(BUMP_PAD)
-set sources [open $::env(BUILD_DIR)/power_sources.toml w]
-puts $sources "# Bump feed points of dcoh_top, written by flow/top_grid.tcl"
-puts $sources "\[power\]"
-foreach net_name {VDD VSS} {
-  set points {}
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      set is_vdd [expr {($column + $row) % 2 == 0}]
-      if {($net_name eq "VDD") != $is_vdd} {
-        continue
-      }
-      set x [expr {$first_column + $column * $bump_pitch + ($is_vdd ? -$pair_offset : $pair_offset)}]
-      set y [expr {$first_row + $row * $bump_pitch}]
-      foreach step {-0.375 -0.1875 0 0.1875 0.375} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $pad}]]
-      }
-    }
+# Bumps for the sign-off feed points, which the grid stage writes once the stripes are built
+set ::bumps {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    lappend ::bumps [list $net_name [expr {round(($first_column + $column * $bump_pitch) * $dbu)}] \
+      [expr {round(($first_row + $row * $bump_pitch) * $dbu)}]]
   }
-  puts $sources "sources.$net_name = \[[join $points {, }]\]"
 }
-close $sources
 puts "bumps: $columns x $rows at $bump_pitch um, first at ([format %.3f $first_column], [format %.3f $first_row])"

@@ -3,7 +3,7 @@
 import argparse
 import sys
 
-BEGIN = "# bump feed points, written by flow/top_grid.tcl and copied by scripts/power_sources.py\n"
+BEGIN = "# bump feed points, written by the grid stage and copied by scripts/power_sources.py\n"
 END = "# end of bump feed points\n"
 
 

@@ -94,7 +94,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # power
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
-# bump feed points, written by flow/top_grid.tcl and copied by scripts/power_sources.py
+# bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
 sources.VDD = [["M9", 32.216, 39.040], ["M9", 32.216, 42.040], ["M9", 32.216, 45.040], ["M9", 32.216, 48.040], ["M9", 32.216, 51.040], ["M9", 32.216, 139.040], ["M9", 32.216, 142.040], ["M9", 32.216, 145.040], ["M9", 32.216, 148.040], ["M9", 32.216, 151.040], ["M9", 32.216, 239.040], ["M9", 32.216, 242.040], ["M9", 32.216, 245.040], ["M9", 32.216, 248.040], ["M9", 32.216, 251.040], ["M9", 82.216, 89.040], ["M9", 82.216, 92.040], ["M9", 82.216, 95.040], ["M9", 82.216, 98.040], ["M9", 82.216, 101.040], ["M9", 82.216, 189.040], ["M9", 82.216, 192.040], ["M9", 82.216, 195.040], ["M9", 82.216, 198.040], ["M9", 82.216, 201.040], ["M9", 132.216, 39.040], ["M9", 132.216, 42.040], ["M9", 132.216, 45.040], ["M9", 132.216, 48.040], ["M9", 132.216, 51.040], ["M9", 132.216, 139.040], ["M9", 132.216, 142.040], ["M9", 132.216, 145.040], ["M9", 132.216, 148.040], ["M9", 132.216, 151.040], ["M9", 132.216, 239.040], ["M9", 132.216, 242.040], ["M9", 132.216, 245.040], ["M9", 132.216, 248.040], ["M9", 132.216, 251.040], ["M9", 182.216, 89.040], ["M9", 182.216, 92.040], ["M9", 182.216, 95.040], ["M9", 182.216, 98.040], ["M9", 182.216, 101.040], ["M9", 182.216, 189.040], ["M9", 182.216, 192.040], ["M9", 182.216, 195.040], ["M9", 182.216, 198.040], ["M9", 182.216, 201.040]]
 sources.VSS = [["M9", 35.416, 89.040], ["M9", 35.416, 92.040], ["M9", 35.416, 95.040], ["M9", 35.416, 98.040], ["M9", 35.416, 101.040], ["M9", 35.416, 189.040], ["M9", 35.416, 192.040], ["M9", 35.416, 195.040], ["M9", 35.416, 198.040], ["M9", 35.416, 201.040], ["M9", 85.416, 39.040], ["M9", 85.416, 42.040], ["M9", 85.416, 45.040], ["M9", 85.416, 48.040], ["M9", 85.416, 51.040], ["M9", 85.416, 139.040], ["M9", 85.416, 142.040], ["M9", 85.416, 145.040], ["M9", 85.416, 148.040], ["M9", 85.416, 151.040], ["M9", 85.416, 239.040], ["M9", 85.416, 242.040], ["M9", 85.416, 245.040], ["M9", 85.416, 248.040], ["M9", 85.416, 251.040], ["M9", 135.416, 89.040], ["M9", 135.416, 92.040], ["M9", 135.416, 95.040], ["M9", 135.416, 98.040], ["M9", 135.416, 101.040], ["M9", 135.416, 189.040], ["M9", 135.416, 192.040], ["M9", 135.416, 195.040], ["M9", 135.416, 198.040], ["M9", 135.416, 201.040], ["M9", 185.416, 39.040], ["M9", 185.416, 42.040], ["M9", 185.416, 45.040], ["M9", 185.416, 48.040], ["M9", 185.416, 51.040], ["M9", 185.416, 139.040], ["M9", 185.416, 142.040], ["M9", 185.416, 145.040], ["M9", 185.416, 148.040], ["M9", 185.416, 151.040], ["M9", 185.416, 239.040], ["M9", 185.416, 242.040], ["M9", 185.416, 245.040], ["M9", 185.416, 248.040], ["M9", 185.416, 251.040]]
@@ -166,3 +166,9 @@ scheme = "other"
 from = ["rst_n", "csr_rst_n", "wrstn"]
 modes = ["wrapper"]
 reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset only with the clocks stopped"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata"]
+reason = "a write of any value clears a counter, and no register of the map takes write data"
