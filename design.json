@@ -72,6 +72,7 @@
       "tb/dcoh_wsp_driver.sv",
       "tb/dcoh_monitor.sv",
       "tb/dcoh_protocol_checker.sv",
+      "tb/dcoh_slice_tests.sv",
       "tb/dcoh_tb.sv"
     ],
     "inc": [],
@@ -89,7 +90,8 @@
       "+test=core_reset",
       "+test=other_resets",
       "+test=registers",
-      "+test=order"
+      "+test=order",
+      "+test=slice"
     ]
   },
   "spec": "doc/interface.rst",

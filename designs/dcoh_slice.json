@@ -62,6 +62,7 @@
       "tb/dcoh_wsp_driver.sv",
       "tb/dcoh_monitor.sv",
       "tb/dcoh_protocol_checker.sv",
+      "tb/dcoh_slice_tests.sv",
       "tb/dcoh_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,8 @@
       "+test=core_reset",
       "+test=other_resets",
       "+test=registers",
-      "+test=order"
+      "+test=order",
+      "+test=slice"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

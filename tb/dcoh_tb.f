@@ -7,4 +7,5 @@ tb/dcoh_axil_driver.sv
 tb/dcoh_wsp_driver.sv
 tb/dcoh_monitor.sv
 tb/dcoh_protocol_checker.sv
+tb/dcoh_slice_tests.sv
 tb/dcoh_tb.sv

@@ -332,6 +332,8 @@ module dcoh_tb;
     .axil_rresp     (axil_rresp)
   );
 
+  dcoh_slice_tests u_slice_tests ();
+
   // ---------------------------------------------------------------------------------------------
   // run control
 
@@ -1931,6 +1933,7 @@ module dcoh_tb;
       "other_resets": test_other_resets();
       "registers": test_registers();
       "order": test_order();
+      "slice": u_slice_tests.run();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
