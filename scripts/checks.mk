@@ -233,3 +233,16 @@ check-power-sources:
 check-power-sources-bad:
 	@$(call expect_failure,power-sources,python3 scripts/power_sources.py --check \
 	  --sources tests/cases/power_sources_grid.toml --config tests/cases/power_sources_stale.toml,power sources)
+
+# pictures of the static IR drop of each level, from its sign-off run
+# The colour bar ends at each level's share of the drop.
+IR_MAP_FULL_SCALE.dcoh_slice := 0.6
+IR_MAP_FULL_SCALE.dcoh_top := 1.8
+IR_MAP_SCALE.dcoh_slice := 0.8
+IR_MAP_SCALE.dcoh_top := 1.5
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(CHECKS_OUT)
+	@$(foreach level,$(LEVELS),python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$(level)/ir --supply $(FLAT_IR_SUPPLY) \
+	  --full-scale $(IR_MAP_FULL_SCALE.$(level)) --scale $(IR_MAP_SCALE.$(level)) \
+	  --out $(CHECKS_OUT)/$(level)_ir.png;)
