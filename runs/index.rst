@@ -99,3 +99,33 @@ cell and macro area inside the core.
      - 0
      - 3,823 (cells)
      - `r08 <r08_slice_first_signoff.rst>`_
+   * - r09
+     - slice, top
+     - GDS (slice); global route (top)
+     - +51.6 (slice); -222.7 (top)
+     - 0; -
+     - +11.6 (slice)
+     - 0
+     - 0
+     - 3,986 (slice cells)
+     - `r09 <r09_first_routing_both_levels.rst>`_
+   * - r10
+     - slice, top
+     - sign-off (slice, whole run); GDS (top)
+     - +58.8 (slice); +69.5 (top)
+     - 0
+     - +11.5 (slice); +9.4 (top)
+     - 0
+     - 0
+     - 3,986 (slice cells)
+     - `r10 <r10_slice_signoff_crossings.rst>`_
+   * - r11
+     - slice, top
+     - GDS, own checks
+     - +87.8 (slice); +81.5 (top)
+     - 0
+     - +14.2 (slice); +8.1 (top)
+     - 0
+     - 0
+     - 3,935 (slice); 7,109 (top)
+     - `r11 <r11_own_checks_routed.rst>`_
