@@ -96,7 +96,7 @@ signoff_run = mkdir -p $(SIGNOFF_OUT); \
   || { echo "sign-off in $(SIGNOFF_OUT)/$(2): no SIGNOFF PARTIAL"; exit 1; }
 
 .PHONY: bench design-dcoh_slice early-dcoh_slice early-dcoh_top
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
 	@$(call signoff_run,signoff/dcoh_top.toml --only $(BENCH_CHECKS),ci_top)
 

@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 32.216, 39.040], ["M9", 32.216, 42.040], ["M9", 32.216, 45.040], ["M9", 32.216, 48.040], ["M9", 32.216, 51.040], ["M9", 32.216, 139.040], ["M9", 32.216, 142.040], ["M9", 32.216, 145.040], ["M9", 32.216, 148.040], ["M9", 32.216, 151.040], ["M9", 32.216, 239.040], ["M9", 32.216, 242.040], ["M9", 32.216, 245.040], ["M9", 32.216, 248.040], ["M9", 32.216, 251.040], ["M9", 82.216, 89.040], ["M9", 82.216, 92.040], ["M9", 82.216, 95.040], ["M9", 82.216, 98.040], ["M9", 82.216, 101.040], ["M9", 82.216, 189.040], ["M9", 82.216, 192.040], ["M9", 82.216, 195.040], ["M9", 82.216, 198.040], ["M9", 82.216, 201.040], ["M9", 132.216, 39.040], ["M9", 132.216, 42.040], ["M9", 132.216, 45.040], ["M9", 132.216, 48.040], ["M9", 132.216, 51.040], ["M9", 132.216, 139.040], ["M9", 132.216, 142.040], ["M9", 132.216, 145.040], ["M9", 132.216, 148.040], ["M9", 132.216, 151.040], ["M9", 132.216, 239.040], ["M9", 132.216, 242.040], ["M9", 132.216, 245.040], ["M9", 132.216, 248.040], ["M9", 132.216, 251.040], ["M9", 182.216, 89.040], ["M9", 182.216, 92.040], ["M9", 182.216, 95.040], ["M9", 182.216, 98.040], ["M9", 182.216, 101.040], ["M9", 182.216, 189.040], ["M9", 182.216, 192.040], ["M9", 182.216, 195.040], ["M9", 182.216, 198.040], ["M9", 182.216, 201.040]]
-sources.VSS = [["M9", 35.416, 89.040], ["M9", 35.416, 92.040], ["M9", 35.416, 95.040], ["M9", 35.416, 98.040], ["M9", 35.416, 101.040], ["M9", 35.416, 189.040], ["M9", 35.416, 192.040], ["M9", 35.416, 195.040], ["M9", 35.416, 198.040], ["M9", 35.416, 201.040], ["M9", 85.416, 39.040], ["M9", 85.416, 42.040], ["M9", 85.416, 45.040], ["M9", 85.416, 48.040], ["M9", 85.416, 51.040], ["M9", 85.416, 139.040], ["M9", 85.416, 142.040], ["M9", 85.416, 145.040], ["M9", 85.416, 148.040], ["M9", 85.416, 151.040], ["M9", 85.416, 239.040], ["M9", 85.416, 242.040], ["M9", 85.416, 245.040], ["M9", 85.416, 248.040], ["M9", 85.416, 251.040], ["M9", 135.416, 89.040], ["M9", 135.416, 92.040], ["M9", 135.416, 95.040], ["M9", 135.416, 98.040], ["M9", 135.416, 101.040], ["M9", 135.416, 189.040], ["M9", 135.416, 192.040], ["M9", 135.416, 195.040], ["M9", 135.416, 198.040], ["M9", 135.416, 201.040], ["M9", 185.416, 39.040], ["M9", 185.416, 42.040], ["M9", 185.416, 45.040], ["M9", 185.416, 48.040], ["M9", 185.416, 51.040], ["M9", 185.416, 139.040], ["M9", 185.416, 142.040], ["M9", 185.416, 145.040], ["M9", 185.416, 148.040], ["M9", 185.416, 151.040], ["M9", 185.416, 239.040], ["M9", 185.416, 242.040], ["M9", 185.416, 245.040], ["M9", 185.416, 248.040], ["M9", 185.416, 251.040]]
+sources.VDD = [["M9", 37.566, 39.040], ["M9", 37.566, 42.040], ["M9", 37.566, 45.040], ["M9", 37.566, 48.040], ["M9", 37.566, 51.040], ["M9", 32.566, 39.040], ["M9", 32.566, 42.040], ["M9", 32.566, 45.040], ["M9", 32.566, 48.040], ["M9", 32.566, 51.040], ["M9", 27.566, 39.040], ["M9", 27.566, 42.040], ["M9", 27.566, 45.040], ["M9", 27.566, 48.040], ["M9", 27.566, 51.040], ["M9", 37.566, 139.040], ["M9", 37.566, 142.040], ["M9", 37.566, 145.040], ["M9", 37.566, 148.040], ["M9", 37.566, 151.040], ["M9", 32.566, 139.040], ["M9", 32.566, 142.040], ["M9", 32.566, 145.040], ["M9", 32.566, 148.040], ["M9", 32.566, 151.040], ["M9", 27.566, 139.040], ["M9", 27.566, 142.040], ["M9", 27.566, 145.040], ["M9", 27.566, 148.040], ["M9", 27.566, 151.040], ["M9", 37.566, 239.040], ["M9", 37.566, 242.040], ["M9", 37.566, 245.040], ["M9", 37.566, 248.040], ["M9", 37.566, 251.040], ["M9", 32.566, 239.040], ["M9", 32.566, 242.040], ["M9", 32.566, 245.040], ["M9", 32.566, 248.040], ["M9", 32.566, 251.040], ["M9", 27.566, 239.040], ["M9", 27.566, 242.040], ["M9", 27.566, 245.040], ["M9", 27.566, 248.040], ["M9", 27.566, 251.040], ["M9", 87.566, 89.040], ["M9", 87.566, 92.040], ["M9", 87.566, 95.040], ["M9", 87.566, 98.040], ["M9", 87.566, 101.040], ["M9", 82.566, 89.040], ["M9", 82.566, 92.040], ["M9", 82.566, 95.040], ["M9", 82.566, 98.040], ["M9", 82.566, 101.040], ["M9", 77.566, 89.040], ["M9", 77.566, 92.040], ["M9", 77.566, 95.040], ["M9", 77.566, 98.040], ["M9", 77.566, 101.040], ["M9", 87.566, 189.040], ["M9", 87.566, 192.040], ["M9", 87.566, 195.040], ["M9", 87.566, 198.040], ["M9", 87.566, 201.040], ["M9", 82.566, 189.040], ["M9", 82.566, 192.040], ["M9", 82.566, 195.040], ["M9", 82.566, 198.040], ["M9", 82.566, 201.040], ["M9", 77.566, 189.040], ["M9", 77.566, 192.040], ["M9", 77.566, 195.040], ["M9", 77.566, 198.040], ["M9", 77.566, 201.040], ["M9", 137.566, 39.040], ["M9", 137.566, 42.040], ["M9", 137.566, 45.040], ["M9", 137.566, 48.040], ["M9", 137.566, 51.040], ["M9", 132.566, 39.040], ["M9", 132.566, 42.040], ["M9", 132.566, 45.040], ["M9", 132.566, 48.040], ["M9", 132.566, 51.040], ["M9", 127.566, 39.040], ["M9", 127.566, 42.040], ["M9", 127.566, 45.040], ["M9", 127.566, 48.040], ["M9", 127.566, 51.040], ["M9", 137.566, 139.040], ["M9", 137.566, 142.040], ["M9", 137.566, 145.040], ["M9", 137.566, 148.040], ["M9", 137.566, 151.040], ["M9", 132.566, 139.040], ["M9", 132.566, 142.040], ["M9", 132.566, 145.040], ["M9", 132.566, 148.040], ["M9", 132.566, 151.040], ["M9", 127.566, 139.040], ["M9", 127.566, 142.040], ["M9", 127.566, 145.040], ["M9", 127.566, 148.040], ["M9", 127.566, 151.040], ["M9", 137.566, 239.040], ["M9", 137.566, 242.040], ["M9", 137.566, 245.040], ["M9", 137.566, 248.040], ["M9", 137.566, 251.040], ["M9", 132.566, 239.040], ["M9", 132.566, 242.040], ["M9", 132.566, 245.040], ["M9", 132.566, 248.040], ["M9", 132.566, 251.040], ["M9", 127.566, 239.040], ["M9", 127.566, 242.040], ["M9", 127.566, 245.040], ["M9", 127.566, 248.040], ["M9", 127.566, 251.040], ["M9", 187.566, 89.040], ["M9", 187.566, 92.040], ["M9", 187.566, 95.040], ["M9", 187.566, 98.040], ["M9", 187.566, 101.040], ["M9", 182.566, 89.040], ["M9", 182.566, 92.040], ["M9", 182.566, 95.040], ["M9", 182.566, 98.040], ["M9", 182.566, 101.040], ["M9", 177.566, 89.040], ["M9", 177.566, 92.040], ["M9", 177.566, 95.040], ["M9", 177.566, 98.040], ["M9", 177.566, 101.040], ["M9", 187.566, 189.040], ["M9", 187.566, 192.040], ["M9", 187.566, 195.040], ["M9", 187.566, 198.040], ["M9", 187.566, 201.040], ["M9", 182.566, 189.040], ["M9", 182.566, 192.040], ["M9", 182.566, 195.040], ["M9", 182.566, 198.040], ["M9", 182.566, 201.040], ["M9", 177.566, 189.040], ["M9", 177.566, 192.040], ["M9", 177.566, 195.040], ["M9", 177.566, 198.040], ["M9", 177.566, 201.040]]
+sources.VSS = [["M9", 40.066, 89.040], ["M9", 40.066, 92.040], ["M9", 40.066, 95.040], ["M9", 40.066, 98.040], ["M9", 40.066, 101.040], ["M9", 35.066, 89.040], ["M9", 35.066, 92.040], ["M9", 35.066, 95.040], ["M9", 35.066, 98.040], ["M9", 35.066, 101.040], ["M9", 30.066, 89.040], ["M9", 30.066, 92.040], ["M9", 30.066, 95.040], ["M9", 30.066, 98.040], ["M9", 30.066, 101.040], ["M9", 40.066, 189.040], ["M9", 40.066, 192.040], ["M9", 40.066, 195.040], ["M9", 40.066, 198.040], ["M9", 40.066, 201.040], ["M9", 35.066, 189.040], ["M9", 35.066, 192.040], ["M9", 35.066, 195.040], ["M9", 35.066, 198.040], ["M9", 35.066, 201.040], ["M9", 30.066, 189.040], ["M9", 30.066, 192.040], ["M9", 30.066, 195.040], ["M9", 30.066, 198.040], ["M9", 30.066, 201.040], ["M9", 90.066, 39.040], ["M9", 90.066, 42.040], ["M9", 90.066, 45.040], ["M9", 90.066, 48.040], ["M9", 90.066, 51.040], ["M9", 85.066, 39.040], ["M9", 85.066, 42.040], ["M9", 85.066, 45.040], ["M9", 85.066, 48.040], ["M9", 85.066, 51.040], ["M9", 80.066, 39.040], ["M9", 80.066, 42.040], ["M9", 80.066, 45.040], ["M9", 80.066, 48.040], ["M9", 80.066, 51.040], ["M9", 90.066, 139.040], ["M9", 90.066, 142.040], ["M9", 90.066, 145.040], ["M9", 90.066, 148.040], ["M9", 90.066, 151.040], ["M9", 85.066, 139.040], ["M9", 85.066, 142.040], ["M9", 85.066, 145.040], ["M9", 85.066, 148.040], ["M9", 85.066, 151.040], ["M9", 80.066, 139.040], ["M9", 80.066, 142.040], ["M9", 80.066, 145.040], ["M9", 80.066, 148.040], ["M9", 80.066, 151.040], ["M9", 90.066, 239.040], ["M9", 90.066, 242.040], ["M9", 90.066, 245.040], ["M9", 90.066, 248.040], ["M9", 90.066, 251.040], ["M9", 85.066, 239.040], ["M9", 85.066, 242.040], ["M9", 85.066, 245.040], ["M9", 85.066, 248.040], ["M9", 85.066, 251.040], ["M9", 80.066, 239.040], ["M9", 80.066, 242.040], ["M9", 80.066, 245.040], ["M9", 80.066, 248.040], ["M9", 80.066, 251.040], ["M9", 140.066, 89.040], ["M9", 140.066, 92.040], ["M9", 140.066, 95.040], ["M9", 140.066, 98.040], ["M9", 140.066, 101.040], ["M9", 135.066, 89.040], ["M9", 135.066, 92.040], ["M9", 135.066, 95.040], ["M9", 135.066, 98.040], ["M9", 135.066, 101.040], ["M9", 130.066, 89.040], ["M9", 130.066, 92.040], ["M9", 130.066, 95.040], ["M9", 130.066, 98.040], ["M9", 130.066, 101.040], ["M9", 140.066, 189.040], ["M9", 140.066, 192.040], ["M9", 140.066, 195.040], ["M9", 140.066, 198.040], ["M9", 140.066, 201.040], ["M9", 135.066, 189.040], ["M9", 135.066, 192.040], ["M9", 135.066, 195.040], ["M9", 135.066, 198.040], ["M9", 135.066, 201.040], ["M9", 130.066, 189.040], ["M9", 130.066, 192.040], ["M9", 130.066, 195.040], ["M9", 130.066, 198.040], ["M9", 130.066, 201.040], ["M9", 190.066, 39.040], ["M9", 190.066, 42.040], ["M9", 190.066, 45.040], ["M9", 190.066, 48.040], ["M9", 190.066, 51.040], ["M9", 185.066, 39.040], ["M9", 185.066, 42.040], ["M9", 185.066, 45.040], ["M9", 185.066, 48.040], ["M9", 185.066, 51.040], ["M9", 180.066, 39.040], ["M9", 180.066, 42.040], ["M9", 180.066, 45.040], ["M9", 180.066, 48.040], ["M9", 180.066, 51.040], ["M9", 190.066, 139.040], ["M9", 190.066, 142.040], ["M9", 190.066, 145.040], ["M9", 190.066, 148.040], ["M9", 190.066, 151.040], ["M9", 185.066, 139.040], ["M9", 185.066, 142.040], ["M9", 185.066, 145.040], ["M9", 185.066, 148.040], ["M9", 185.066, 151.040], ["M9", 180.066, 139.040], ["M9", 180.066, 142.040], ["M9", 180.066, 145.040], ["M9", 180.066, 148.040], ["M9", 180.066, 151.040], ["M9", 190.066, 239.040], ["M9", 190.066, 242.040], ["M9", 190.066, 245.040], ["M9", 190.066, 248.040], ["M9", 190.066, 251.040], ["M9", 185.066, 239.040], ["M9", 185.066, 242.040], ["M9", 185.066, 245.040], ["M9", 185.066, 248.040], ["M9", 185.066, 251.040], ["M9", 180.066, 239.040], ["M9", 180.066, 242.040], ["M9", 180.066, 245.040], ["M9", 180.066, 248.040], ["M9", 180.066, 251.040]]
 # end of bump feed points
 
 # clock domain crossings
