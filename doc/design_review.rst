@@ -10,7 +10,8 @@ when it costs performance or margin only.
 
 Each row names the run or check that covers it. The runs are the top-level testbench's
 (``+test=NAME``), and the models are the Murphi models in ``murphi/``. The table is kept up to
-date as runs are added or change.
+date as runs are added or change. Every run also passes on the synthesized and the routed
+netlists of both levels, in the sign-off command's gate-level simulation (run r13).
 
 .. list-table::
    :header-rows: 1

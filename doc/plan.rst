@@ -229,7 +229,11 @@ die, with a 0.54 um margin, snapped            100.896 um square
 =============================================  ==========================  =====================
 
 The floorplan script repeats this calculation on the synthesized netlist, so the outline
-follows the real count. The side is snapped to 0.032 um plus a multiple of 0.128 um. The
+follows the real count. The 10% allowed at first for the clock tree and repair proved short:
+from the scan netlist to the routed layout the slice's cell area grew by 14.9% and the spine's
+by 25%, mostly hold buffers in front of scan inputs (run r11). The settings now allow 14% and
+22%, which makes the slice 103.2 um square, placed at 51.5% and routed at 54.0%, and the top
+217.632 x 290.080 um (runs r12 and r13). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
 kit's M6 tracks have a pitch of 0.064 um and an offset of 0.016 um, so on such a side they map
 onto themselves when the slice is mirrored about the x axis, and the horizontal centre line
 falls on a track.
@@ -385,10 +389,11 @@ both directions, so 10 of each. The middle row runs along the spine.
 =========  ==========  ========  ==========  ==================================================
 layer      direction   owner     width (um)  placement
 =========  ==========  ========  ==========  ==================================================
-M9         vertical    top       1.0         VDD and VSS alternating every 5 um, each bump on
-                                             the straps of its own net
-M8         horizontal  top       1.0         VDD and VSS alternating every 5 um
-M7         vertical    top       0.544       VDD and VSS alternating every 5.4 um, over the
+M9         vertical    top       1.5         VDD and VSS alternating every 2.5 um, a pair
+                                             centred on each bump column
+M8         horizontal  top       1.5         VDD and VSS alternating every 2.5 um, a pair
+                                             centred on each bump row
+M7         vertical    top       0.544       VDD and VSS alternating every 5.12 um, over the
                                              slices and the spine
 M6         horizontal  both      0.288       VDD and VSS alternating every 3.2 um, a VDD strap
                                              on the slice's centre line
@@ -432,6 +437,26 @@ agent          24.8 mW      24 mW                        49 mW
 
 At 0.70 V the agent then draws about 70 mA, or 7 mA for each VDD bump.
 
+The sign-off runs measured more (runs r12 and r13, from the sustained run's activity on the
+routed netlists). They are estimates, because the SRAMs' power is only what their Liberty
+views and the figures above give.
+
+=============  ===========  ===========================  ==========
+level          macros       logic                        total
+=============  ===========  ===========================  ==========
+slice          14.7 mW      4.0 mW                       18.8 mW
+top            8.9 mW       7.9 mW                       16.8 mW
+agent          67.9 mW      24.0 mW                      91.9 mW
+=============  ===========  ===========================  ==========
+
+That is 131 mA, or 13 mA for each VDD bump. The first mesh had one 1.6 um stripe of each net
+every 25 um on M8 and M9. At 0.401 ohm a square that spreads a bump's current through about
+6 ohm a square, and the top's drop was 3.8% on VDD and 4.2% on VSS at the slices' centres
+(run r12). With the stripes above, alternating every 2.5 um, each net sees about 1.3 ohm a
+square, every bump feeds the three stripes of its net under its 16 um pad, and the drop is
+1.11% on VDD and 1.68% on VSS (run r13). The slice's own drop is 0.56% (VDD) and 0.53% (VSS)
+against its 0.6%.
+
 
 Test
 ----
@@ -446,15 +471,19 @@ input buffer (512). The top has about 8,000, most of them in the crossbar's per-
 and write-back registers (2,200). Flops are about half of the top's cells, so its count may
 come out above the 16,000 estimate.
 
-=============  ============  ======  ===============================  ===================
-scan bits      clock         chains  flops per chain (estimate)       shift of one load
-=============  ============  ======  ===============================  ===================
-``[7:0]``      ``clk``       8       1,000                            10 us
-``[8]``        ``csr_clk``   1       100                              1 us
-``[9]``        ``wrck``      1       25                               0.3 us
-``[17:10]``    ``clk``       8       2,100 (525 in each slice)        21 us
-``[18]``       ``wrck``      1       160 (40 in each slice)           1.6 us
-=============  ============  ======  ===============================  ===================
+=============  ============  ======  ===============================  ===================  ====================
+scan bits      clock         chains  flops per chain (estimate)       shift of one load    flops per chain (r11)
+=============  ============  ======  ===============================  ===================  ====================
+``[7:0]``      ``clk``       8       1,000                            10 us                1,267 to 1,268
+``[8]``        ``csr_clk``   1       100                              1 us                 51
+``[9]``        ``wrck``      1       25                               0.3 us               25
+``[17:10]``    ``clk``       8       2,100 (525 in each slice)        21 us                2,824 to 2,828
+``[18]``       ``wrck``      1       160 (40 in each slice)           1.6 us               152
+=============  ============  ======  ===============================  ===================  ====================
+
+The measured chains are those that the scan shift check flushed on the routed netlists. With
+48 tracker entries a slice holds 706 or 707 flops on each core chain, so one load of the
+longest chain shifts in 28 us.
 
 No chain ends on a synchronizer's first stage. The reset synchronizers keep their
 asynchronous flops and stay off the chains. Clock gates are the kit's ICG cells behind a
