@@ -129,3 +129,23 @@ cell and macro area inside the core.
      - 0
      - 3,935 (slice); 7,109 (top)
      - `r11 <r11_own_checks_routed.rst>`_
+   * - r12
+     - slice, top
+     - sign-off (whole runs)
+     - +83.7 (slice); +64.2 (top, layout report)
+     - 0
+     - +11.6 (slice); +7.8 (top, layout report)
+     - 0
+     - 0
+     - 3,886 (slice); 7,068 (top)
+     - `r12 <r12_signoff_both_levels.rst>`_
+   * - r13
+     - slice, top
+     - sign-off (whole runs), own checks
+     - +83.7 (slice); +65.0 (top); +47.7 (flat)
+     - 0
+     - +11.6 (slice); +8.3 (top); +8.3 (flat)
+     - 0
+     - 0
+     - 3,886 (slice); 7,047 (top)
+     - `r13 <r13_dense_mesh_signoff.rst>`_

@@ -14,3 +14,18 @@ dcoh_slice,setup_slack_ns,0.083655
 dcoh_slice,synth_cells,18127
 dcoh_slice,timed_endpoints,48232
 dcoh_slice,wire_length_um,259730
+dcoh_top,bench_device_read_latency,6
+dcoh_top,bench_requests_per_cycle,4
+dcoh_top,cell_area_um2,7046.56
+dcoh_top,core_area_um2,17921
+dcoh_top,die_area_um2,63130.7
+dcoh_top,excepted_endpoints,5560
+dcoh_top,exceptions,20
+dcoh_top,hold_slack_ns,0.008287
+dcoh_top,max_delays_ns,33.528
+dcoh_top,period_ns,1.176
+dcoh_top,power_mw,91.9085
+dcoh_top,setup_slack_ns,0.064988
+dcoh_top,synth_cells,30120
+dcoh_top,timed_endpoints,92656
+dcoh_top,wire_length_um,792917

@@ -8,49 +8,75 @@ for 850 MHz as four hardened slices (`dcoh_slice`) around a spine (`dcoh_top`) t
 request crossbar, the host link queues, the recall buffer, four memory controller ports and
 the AXI4-Lite registers.
 
-![dcoh_top after placement](doc/images/dcoh_top_place.png)
+![dcoh_top routed](doc/images/dcoh_top_final.png)
 
-The top after placement (run r07): slices 0 and 1 in the south row, slices 2 and 3 above them
-mirrored, the spine with the two recall SRAMs between the rows, memory ports on the south edge.
+The routed top (run r13): slices 0 and 1 in the south row, slices 2 and 3 above them
+mirrored, the spine with the two recall SRAMs between the rows, and the M8 and M9 mesh over
+everything. The routed slice is in `doc/images/dcoh_slice_final.png`, and the static IR drop
+of both levels at peak power in `doc/images/dcoh_top_ir.png` (the spine's cells, and each
+slice as the one point that carries its current) and `doc/images/dcoh_slice_ir.png`.
+
+## State
+
+Both levels are routed to GDS and have been through whole sign-off runs in every mode (run
+r13, on the RTL of commit 22603ad, the bench of commit a0f456b and the layout of commit
+34dfb29). Nothing is signed off. The slice's run ends in SIGNOFF OPEN: 27 of its checks pass,
+and its mutant check, which misses its bar, stands in `signoff/pending`. At the
+top every check passes but the mutant check and `levels`, which waits for a slice run that
+passes whole; both stand in `signoff/pending`. The top's whole run ended in SIGNOFF FAIL,
+because it also read two rows of `signoff/pending` that no longer held a failure; they are
+gone, a run of those two checks alone passes, and a whole run of the top with the current
+file has not been made. The project's own checks pass on the routed layouts.
+
+RTL freeze is declared at commit 22603ad, the last change to `rtl/`. Since then an RTL change
+needs a reason from a report, a review row or a failing test, and CI runs coverage.
 
 ## Targets and results
 
-Nothing is signed off yet. Both levels are placed on the current RTL, the slice has been
-routed and signed off whole once on the RTL before the last snoop fix (run r08), and the
-top has been routed in a trial on older netlists: it meets setup but for 7 paths from
-`rst_n` through the reset gate to the ready outputs, which miss by 226 ps at SS. The figures below name the
-run that made them and its commit. `signoff/pending` lists every open item with its figure.
+Figures name the run that made them (`runs/index.rst`). Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates, hold at the fast one, both from the sign-off command.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5% | setup slack >= 0 at 1.176 ns | slice routed: +52 ps in every mode; top placed, ideal clocks: +7.5 ps | r08 (slice), r07 at 7ad1c63 (top) |
-| hold at FF | >= 0 | slice routed: +9 ps (r08), +12.0 ps in a later trial with the current layout scripts; top routed trial: +15.4 ps | r08 |
-| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | sign-off bench check, 9c6eea5 |
-| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | sign-off bench check, 9c6eea5 |
-| slice utilization | 53% | 53.1% at placement | CI steps, 86f7e2e |
-| slice outline | near square, pins north, M1 to M6 | 101.152 x 101.152 um | r07 |
-| top outline, channel | channel <= 12 um, M1 to M7 | 213.472 x 282.592 um, channel 10.016 um | r07 |
-| SLVT share | <= 32% of cells | slice 2.1%, top 2.0% | r07 |
-| static IR, 1.25 x peak | <= 3% per rail (slice 0.6%, top 1.8%) | not measured yet | |
-| cells | about 112,000 as placed | 123,297 (4 x 20,348 + 41,905) | r07 |
-| coverage | 90% of lines and branches | passed | sign-off coverage check, 9c6eea5 |
-| mutants | 85% of 30, 70% of 20 in control logic | 66.7% and 55% (open) | sign-off mutant check, 9c6eea5 |
+| core clock, setup | slack >= 0 at 1.176 ns | slice +83.7 ps, top +65.0 ps, in every mode and corner | r13 |
+| hold | >= 0 | slice +11.6 ps, top +8.3 ps | r13 |
+| flat timing, four slices in the top | >= 0 | setup +47.7 ps, hold +8.3 ps | r13 |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r13 |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r13 |
+| static IR at peak power, top | <= 1.8% | VDD 1.11%, VSS 1.68% (estimate, SRAM power from Liberty) | r13 |
+| static IR at peak power, slice | <= 0.6% | VDD 0.56%, VSS 0.53% (estimate) | r13 |
+| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 1.67%, VSS 2.21% at peak; 2.77% at 1.25 x (estimate) | r13 |
+| power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r13 |
+| slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r12 |
+| top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r13 |
+| SLVT share | <= 32% of cells | slice 1.5%, top 1.2% | r12 |
+| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 18.0 to 24.9 ps over 10,143 flops; `csr_clk` 13.4 to 19.1 ps earlier on average | r12 |
+| cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r13 |
+| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r13 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 22 of 30 (73.3%, open); 17 of 20 | r13 |
+| mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open); 12 of 20 (60%, open) | r13 |
 
-The bench's eleven runs take 36.4 s of simulation together. The two protocol models
-(`make model`) pass all five of their runs with the rules that the specification took from
-their four findings.
+The bench's twelve runs take about 34 s of simulation together.
 
 ## Known weaknesses
 
-- The run with uniformly random slices (`+test=random`) reports 3.45 requests a cycle, short of
-  the four that the plan expects from the two-entry queue per port and slice.
+- The mutant checks miss their bars. Most survivors change behaviour that only many flips at
+  once in one slice reach (tracker entries above 15), and each flip costs 2,048 ownership
+  requests on one host channel, far beyond the bench's 40 s. Others need a failing SRAM, or
+  capture and update of the wrapper port at one edge, which the specification excludes.
+  `signoff/pending` lists them.
+- The random run (`+test=random`) reports 3.45 requests a cycle, short of the four that the
+  plan expects from the two-entry queue per port and slice.
 - A flip running alone in one slice sends about 0.45 ownership requests a cycle, so it takes
-  about 4,600 cycles; four slices flipping together fill the host link at one a cycle.
+  about 4,600 cycles.
 - The epoch is one bit, so the host link must deliver or discard the old epoch's messages
-  before the next core reset, and must be reset with a reset of the core and register domains
-  together (`doc/interface.rst`, Resets).
-- The mutant check leaves survivors in clock-gate enables and the wrapper port's instruction
-  capture and shift, which the bench does not yet observe.
+  before the next core reset (`doc/interface.rst`, Resets).
+- The top's VSS drop is 1.68% of its 1.8% share, and the flat drop on VSS is 2.21% of 2.4%. The SRAMs'
+  power rests on their Liberty views and the specification's figures, so these are estimates.
+- About 8,500 of the top's cells are hold buffers, most of them on scan paths behind a clock
+  insertion of about 500 ps.
+- `make signoff` has not yet been run from a clean checkout in one go; its stages were run one
+  by one on kept builds.
 
 ## Build and test
 
@@ -58,17 +84,21 @@ The test command is
 
     make ci THREADS=8
 
-which `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks, the
-slice through synthesis, floorplan, grid and placement with its floorplan and scan checks,
-the equivalence of the placed slice to its RTL, and the early sign-off of both levels. It
-closes with a count of passed and failed steps. Other targets:
+which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
+mutant checks, the slice through synthesis, floorplan, grid and placement with its floorplan
+and scan checks, the equivalence of the placed slice to its RTL, and the early sign-off of
+both levels. It closes with a count of passed and failed steps. Other targets:
 
 | target | what it makes |
 |---|---|
-| `make place` | both levels through placement, slice first, with the slice's abstract for the top |
-| `make picture-<level>` | a picture of the placed level |
+| `make route` | both levels through routing, fill and GDS, slice first, with the slice's views for the top |
+| `make signoff` | every level to GDS, the sign-off command on each, slice first, then `make checks` |
+| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, four-state reset, skew, flat timing, flat IR, the top's feed points |
+| `make checks-bad` | each own check on its bad case in `tests/cases`, where it must fail |
+| `make ir-maps` | pictures of the static IR drop from both sign-off runs |
+| `make picture-<level>` | a picture of the level at its latest stage |
+| `make power-sources` | copies the top's bump feed points from its grid stage into its sign-off configuration |
 | `make model` | the two protocol models (outside CI) |
-| `make signoff` | every level from a clean checkout and the sign-off command |
 
 `build/` may be a link to a cache folder. Each stage is redone only when the content of its
 inputs changes, so a new checkout over a kept build reruns nothing.
@@ -84,7 +114,8 @@ place and never copied.
 - `doc/interface.rst`: the specification of every port and register, the ordering rules,
   resets, BIST and scan.
 - `doc/plan.rst`: the implementation plan, with the floorplan, clocking, grid and the
-  derivation of sizes and margins.
+  derivation of sizes and margins, and the measured figures beside the estimates.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `doc/models.rst`: the protocol models, what they cover and leave out, and their findings.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the
+  figures of the last recorded sign-off runs.
