@@ -49,30 +49,31 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 | power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r13 |
 | slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r12 |
 | top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r13 |
-| SLVT share | <= 32% of cells | slice 1.5%, top 1.2% | r12 |
-| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 18.0 to 24.9 ps over 10,143 flops; `csr_clk` 13.4 to 19.1 ps earlier on average | r12 |
+| SLVT share | <= 32% of cells | slice 1.4%, top 1.1% | r13 |
+| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 21.5 ps (fast) and 23.8 ps (slow); `csr_clk` 11.8 to 12.3 ps earlier on average | r13 |
 | cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r13 |
 | coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r13 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 22 of 30 (73.3%, open); 17 of 20 | r13 |
 | mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open); 12 of 20 (60%, open) | r13 |
 
-The bench's twelve runs take about 34 s of simulation together.
+The bench's twelve runs took 36.9 s of simulation together in run r13.
 
 ## Known weaknesses
 
 - The mutant checks miss their bars. Most survivors change behaviour that only many flips at
   once in one slice reach (tracker entries above 15), and each flip costs 2,048 ownership
   requests on one host channel, far beyond the bench's 40 s. Others need a failing SRAM, or
-  capture and update of the wrapper port at one edge, which the specification excludes.
-  `signoff/pending` lists them.
+  capture and update of the wrapper port at one edge, which the specification excludes, or
+  a reset in test mode, which no run applies. `signoff/pending` lists them.
 - The random run (`+test=random`) reports 3.45 requests a cycle, short of the four that the
   plan expects from the two-entry queue per port and slice.
 - A flip running alone in one slice sends about 0.45 ownership requests a cycle, so it takes
   about 4,600 cycles.
 - The epoch is one bit, so the host link must deliver or discard the old epoch's messages
   before the next core reset (`doc/interface.rst`, Resets).
-- The top's VSS drop is 1.68% of its 1.8% share, and the flat drop on VSS is 2.21% of 2.4%. The SRAMs'
-  power rests on their Liberty views and the specification's figures, so these are estimates.
+- The top's VSS drop is 1.68% of its 1.8% share, and the flat drop on VSS is 2.21% of 2.4%.
+  The SRAMs' power rests on their Liberty views and the specification's figures, so these are
+  estimates.
 - About 8,500 of the top's cells are hold buffers, most of them on scan paths behind a clock
   insertion of about 500 ps.
 - `make signoff` has not yet been run from a clean checkout in one go; its stages were run one
