@@ -409,8 +409,10 @@ the register that was selected at the previous rising edge, so a shift sequence 
 edge after ``wsp_selectwir`` takes its value (a capture cycle serves). Capture loads the selected
 register, and the instruction shift register takes the active instruction. Shift moves the
 selected register one bit towards ``wso`` (from the most significant bit end at ``wsi``), and
-update copies the instruction shift register into the active instruction. Capture, shift and
-update are asserted one at a time.
+update copies the instruction shift register into the active instruction. A tester asserts
+capture, shift and update one at a time. Where more than one is high at an edge, capture acts and
+the others are ignored, or else shift acts and update is ignored: the active instruction changes
+only at an edge with update alone.
 
 ==========  ========  ===================================================================
 WIR         name      data register and action
@@ -457,7 +459,11 @@ Scan
 Chains are stitched by clock domain, each with its own ``scan_in`` and ``scan_out`` bit, and
 shift at 10 ns with ``scan_en`` high and ``test_mode`` high. In ``test_mode`` the reset
 synchronizers pass their raw reset input, so that scan controls every reset. Nothing
-synchronizes a reset then, so the tester changes a reset only while the clocks are stopped.
+synchronizes a reset then, so the tester changes a reset only while the clocks are stopped. A
+reset so asserted acts at the next edge of its domain's clock in every level, and each level
+then starts as after a reset in operation: work in flight is dropped and the bias tables are
+cleared. With the reset released, two edges of each clock in ``test_mode`` refill the
+synchronizers, so that leaving ``test_mode`` starts no second reset.
 
 ============  =====================  ==========================================================
 scan bits     domain                 chain

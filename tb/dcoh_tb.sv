@@ -76,15 +76,19 @@ module dcoh_tb;
   logic          wsp_wsi;
   logic          wsp_wso;
 
-  // clk and csr_clk rise together, csr_clk at half the rate
+  // clk and csr_clk rise together, csr_clk at half the rate; a tester may stop both
+  bit clocks_stopped = 1'b0;
+
   initial begin
     clk = 1'b0;
     csr_clk = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = 1'b1;
-      csr_clk = !csr_clk;
+      if (!clocks_stopped) begin
+        clk = 1'b1;
+        csr_clk = !csr_clk;
+      end
       #(period_ns / 2.0);
       clk = 1'b0;
     end
@@ -972,9 +976,9 @@ module dcoh_tb;
     logic [27:0] held_line;
     logic [27:0] done_line;
     logic [27:0] later_line;
-    logic [16:0] pending_granule;
-    logic [27:0] pending_line;
-    logic [27:0] racing_line;
+    logic [16:0] pending_granules [2];
+    logic [27:0] pending_lines [2];
+    logic [27:0] racing_lines [2];
     logic [27:0] taken_line;
     longint unsigned started;
     int placed;
@@ -1089,26 +1093,43 @@ module dcoh_tb;
     // then a request that flips the granule: one snoop long before the request, one decided a
     // cycle ahead of it. The flip must take both snoops over, ask for each line again once the
     // host has its answer, and only then write device bias.
-    pending_granule = make_granule(2, 4, 0, 24);
-    pending_line = line_in(pending_granule, 5);
-    racing_line = line_in(pending_granule, 0);
+    // Slices 2 and 1 do this at once.
+    for (int k = 0; k < 2; k++) begin
+      pending_granules[k] = make_granule(2 - k, 4, 0, 24 + k);
+      pending_lines[k] = line_in(pending_granules[k], 5 + k);
+      racing_lines[k] = line_in(pending_granules[k], k);
+    end
     host_dirty_permille = 0;
     host_snoop_dirty_permille = 1000;
     host_rsp_ready_permille = 0;
-    host_snoop_queue.push_back(pending_line);
+    // The top's table gives each snoop its lowest free id. Four snoops of idle granules in
+    // slices 3 and 0 come between the two held ones, so that slice 1's takes id 5, and the
+    // racing snoops then take ids 6 and 7: the slices' snoop rows are used far from row 0.
+    host_snoop_queue.push_back(pending_lines[0]);
+    for (int i = 0; i < 4; i++)
+      host_snoop_queue.push_back(line_in(make_granule(3 * (i % 2), 5, 0, 26 + i), 40 + i));
+    host_snoop_queue.push_back(pending_lines[1]);
     wait_answer_valid(300, "held snoop answer");
     started = flips_started;
-    request_and_snoop(2, line_in(pending_granule, 100), racing_line, -1, placed);
-    if (placed != -1)
-      fail($sformatf("snoop placed %0d cycles after the allocating request, -1 intended", placed));
-    release_answer(racing_line, "held snoop answers");
-    wait_host_event(pending_line, 2, 500, "held snoop answer");
-    wait_idle(6000, "flip that took over waiting snoops");
-    expect_request_after_answer(racing_line, pending_granule, "flip after a snoop just ahead of its request");
-    expect_request_after_answer(pending_line, pending_granule, "flip after a held snoop answer");
-    if (flips_started != started + 1)
-      fail("the request after the held snoops did not start one flip");
-    send(2, pending_line);
+    for (int k = 0; k < 2; k++) begin
+      request_and_snoop(2 - k, line_in(pending_granules[k], 100), racing_lines[k], -1, placed);
+      if (placed != -1)
+        fail($sformatf("snoop placed %0d cycles after the allocating request in slice %0d, -1 intended", placed,
+                       2 - k));
+    end
+    wait_host_event(racing_lines[1], 0, 500, "ownership request of slice 1's racing line");
+    release_answer(racing_lines[0], "held snoop answers");
+    for (int k = 0; k < 2; k++)
+      wait_host_event(pending_lines[k], 2, 500, "held snoop answer");
+    wait_idle(9000, "flips that took over waiting snoops");
+    for (int k = 0; k < 2; k++) begin
+      expect_request_after_answer(racing_lines[k], pending_granules[k], "flip after a snoop just ahead of its request");
+      expect_request_after_answer(pending_lines[k], pending_granules[k], "flip after a held snoop answer");
+    end
+    if (flips_started != started + 2)
+      fail($sformatf("the requests after the held snoops started %0d flips, expected 2", flips_started - started));
+    send(2, pending_lines[0]);
+    send(1, pending_lines[1]);
     wait_idle(500, "read of the line that the host returned");
     finish_run(2000);
   endtask
@@ -1468,6 +1489,10 @@ module dcoh_tb;
     while (!is_device(flipping) && cycle < entered + 6000)
       @(posedge clk);
     flip_end = cycle;
+    // read again once slice 2 has drained, so that its March has begun
+    while (waiting[flipping] != 0 && cycle < flip_end + 500)
+      @(posedge clk);
+    tick(100);
     read_results(1'b1, 4'hF, top_result, slice_result);
     check_march_not_done(2, slice_result[2], flip_end);
     done = 1'b0;

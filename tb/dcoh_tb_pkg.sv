@@ -206,6 +206,8 @@ package dcoh_tb_pkg;
     bit select_wir;
     bit capture;
     bit update;
+    bit update_with_capture;
+    bit update_with_shift;
     int unsigned bits;
     logic [255:0] data_in;
   } wsp_op_t;

@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Wrapper serial port driver: controls change at the falling edge of wrck, wso is read just before the rising one
+// Wrapper serial port driver: controls change at the falling edge of wrck, wso is read just before the rising one.
+// An operation may also raise update together with its capture or its shifts.
 module dcoh_wsp_driver (
   input  logic wrck,
   input  logic wrstn,
@@ -38,12 +39,14 @@ module dcoh_wsp_driver (
       @(negedge wrck);
       idle();
       wsp_capturewr = 1'b1;
+      wsp_updatewr = op.update_with_capture;
     end
 
     for (int i = 0; i < op.bits; i++) begin
       @(negedge wrck);
       idle();
       wsp_shiftwr = 1'b1;
+      wsp_updatewr = op.update_with_shift;
       wsp_wsi = op.data_in[i];
       #(SAMPLE_DELAY_NS);
       shifted_out[i] = wsp_wso;
