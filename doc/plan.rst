@@ -203,6 +203,15 @@ flops use synchronous resets because the kit's scan flops have no reset pin. In
 reset of one domain alone does to the other two is stated in the specification (section
 Resets).
 
+The reset inputs are bounded by a maximum delay and have no hold check. At the top this
+includes the paths from the top's own ``rst_n`` synchronizer into each slice's ``rst_n`` pin,
+which lie inside ``clk``. That exception rests on the slice's structure: its ``rst_n`` and
+``wrstn`` inputs reach only the asynchronous pins of their synchronizers' two stages and the
+synchronizers' test bypass gates. A release that misses the removal time can then unsettle
+only the first stage, whose data input is tied high, while the second stage loads the first
+stage's cleared value at that edge. The check ``reset-release`` (``make checks``) traces both
+inputs through the slice's routed netlist and fails on any other load.
+
 
 Floorplan
 ---------

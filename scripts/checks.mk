@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources
+CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release
 
 include tools/checks.mk
 
@@ -50,6 +50,22 @@ checks-netlists:
 	  EQUIV_DB=$$database EQUIV_NETLIST=$(CHECKS_OUT)/$(level)/netlist.v EQUIV_REMOVE_CELLS="$(PHYSICAL_CELLS)" \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/write_netlist.tcl > $(CHECKS_OUT)/$(level)/netlist.log 2>&1 \
 	  || { tail -n 5 $(CHECKS_OUT)/$(level)/netlist.log; exit 1; };)
+
+# reset release into the slices
+# The top's constraints take the hold check off the paths into each slice's rst_n and wrstn
+# pins, since the slice synchronizes both again. The check holds the slice's routed netlist
+# to that: each reset input reaches only the asynchronous pins of its synchronizer's stages
+# and the synchronizer's test bypass gate.
+RESET_RELEASE_PORTS := --port rst_n --sync u_reset_sync --port wrstn --sync u_test_port.u_reset_sync
+
+check-reset-release:
+	@mkdir -p $(CHECKS_OUT)
+	@python3 scripts/check_reset_release.py --netlist $(BUILD)/dcoh_slice/final.v --level dcoh_slice \
+	  $(RESET_RELEASE_PORTS) | tee $(CHECKS_OUT)/reset_release.log
+
+check-reset-release-bad:
+	@$(call expect_failure,reset-release,python3 scripts/check_reset_release.py \
+	  --netlist tests/cases/reset_release_extra_load.v --level extra_load --port rst_n --sync u_reset_sync,reset-release extra_load)
 
 # SLVT share
 check-slvt:
