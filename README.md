@@ -18,15 +18,18 @@ slice as the one point that carries its current) and `doc/images/dcoh_slice_ir.p
 
 ## State
 
-Both levels are routed to GDS and have been through whole sign-off runs in every mode (run
-r13, on the RTL of commit 22603ad, the bench of commit a0f456b and the layout of commit
-34dfb29). Nothing is signed off. The slice's run ends in SIGNOFF OPEN: 27 of its checks pass,
-and its mutant check, which misses its bar, stands in `signoff/pending`. At the
-top every check passes but the mutant check and `levels`, which waits for a slice run that
-passes whole; both stand in `signoff/pending`. The top's whole run ended in SIGNOFF FAIL,
-because it also read two rows of `signoff/pending` that no longer held a failure; they are
-gone, a run of those two checks alone passes, and a whole run of the top with the current
-file has not been made. The project's own checks pass on the routed layouts.
+Run r14 signed off both levels from a fresh clone with an empty build folder. There `make
+route` first built both levels from RTL to GDS at commit 0b8d3aa; the clone then took commit
+c835775, which changes only the bench, the specification and `signoff/pending`, and `make
+signoff` found every layout stage up to date, ran the sign-off command on each level whole
+and then the project's own checks. The slice ends in SIGNOFF PASS with all 28 of its checks
+passing, the top in SIGNOFF PASS with all 30 of its checks passing (`levels` included), and
+every own check passed. Margarite-DCOH is therefore signed off at commit c835775, with
+`signoff/pending` empty. The layouts of r14 are identical to those of r13, byte for byte.
+
+One own check was added after that run: `reset-release`, which holds the slice's routed
+netlist to the structure that the top's hold exception on the slices' reset pins rests on.
+It passes on the r14 netlist, which it reads unchanged.
 
 RTL freeze is declared at commit 22603ad, the last change to `rtl/`. Since then an RTL change
 needs a reason from a report, a review row or a failing test, and CI runs coverage.
@@ -38,33 +41,49 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | slack >= 0 at 1.176 ns | slice +83.7 ps, top +65.0 ps, in every mode and corner | r13 |
-| hold | >= 0 | slice +11.6 ps, top +8.3 ps | r13 |
-| flat timing, four slices in the top | >= 0 | setup +47.7 ps, hold +8.3 ps | r13 |
-| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r13 |
-| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r13 |
-| static IR at peak power, top | <= 1.8% | VDD 1.11%, VSS 1.68% (estimate, SRAM power from Liberty) | r13 |
-| static IR at peak power, slice | <= 0.6% | VDD 0.56%, VSS 0.53% (estimate) | r13 |
-| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 1.67%, VSS 2.21% at peak; 2.77% at 1.25 x (estimate) | r13 |
-| power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r13 |
-| slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r12 |
-| top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r13 |
-| SLVT share | <= 32% of cells | slice 1.4%, top 1.1% | r13 |
-| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 21.5 ps (fast) and 23.8 ps (slow); `csr_clk` 11.8 to 12.3 ps earlier on average | r13 |
-| cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r13 |
-| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r13 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 22 of 30 (73.3%, open); 17 of 20 | r13 |
-| mutants, top | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open); 12 of 20 (60%, open) | r13 |
-
-The bench's twelve runs took 36.9 s of simulation together in run r13.
+| core clock, setup | slack >= 0 at 1.176 ns | slice +83.7 ps, top +65.0 ps, in every mode and corner | r14 |
+| hold | >= 0 | slice +11.6 ps, top +8.3 ps | r14 |
+| flat timing, four slices in the top | >= 0 | setup +47.7 ps, hold +8.3 ps | r14 |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r14 |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r14 |
+| static IR at peak power, top | <= 1.8% | VDD 1.11%, VSS 1.68% (estimate, SRAM power from Liberty) | r14 |
+| static IR at peak power, slice | <= 0.6% | VDD 0.56%, VSS 0.53% (estimate) | r14 |
+| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 1.67%, VSS 2.21% at peak; 2.77% at 1.25 x (estimate) | r14 |
+| power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r14 |
+| slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r14 |
+| top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r14 |
+| SLVT share | <= 32% of cells | slice 1.4%, top 1.1% | r14 |
+| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 21.5 ps (fast) and 23.8 ps (slow); `csr_clk` 11.8 to 12.3 ps earlier on average | r14 |
+| cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r14 |
+| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r14 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r14 |
+| mutants, top | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 15 of 20 (75%) | r14 |
+| bench time | twelve runs under 40 s together | 43.2 s (slice run) and 45 s (top run) in r14; 44.8 s one after another on an idle machine (open) | r14 |
 
 ## Known weaknesses
 
-- The mutant checks miss their bars. Most survivors change behaviour that only many flips at
-  once in one slice reach (tracker entries above 15), and each flip costs 2,048 ownership
-  requests on one host channel, far beyond the bench's 40 s. Others need a failing SRAM, or
-  capture and update of the wrapper port at one edge, which the specification excludes, or
-  a reset in test mode, which no run applies. `signoff/pending` lists them.
+- The bench's twelve runs took 43.2 s together in the slice's sign-off run of r14 and 45.2 s
+  in the top's, where they run beside other checks, and 44.8 s one after another on an
+  otherwise idle machine (the runs of commit f2c0a55): more than the 40 s that the bench is
+  held to. The slice run alone took 20.3 s of that, for about 95,000 cycles: it holds thirty
+  flips at once in slice 0 and nine in slice 3 (80,000 ownership requests, at most one a
+  cycle on the host link), because the mutants of tracker entries 17, 26 and 29 of slice 0
+  and of entry 8 of slice 3 show only there, and both levels' mutant bars need them. The
+  other eleven runs took 24.5 s.
+- The mutants that survive (`signoff help function`, mutants) are, by reading the RTL and not
+  by proof: at the slice, an extra read of bias bank 0 on bank-1 lookups, whose data no output
+  uses (4); tracker entry 15's granule clock inverted, which loads the same value half a cycle
+  early into a free entry (9); the BIST drain count kept between BIST entries, where
+  `level_idle` already covers the last operation taken (10); a March done flag kept through a
+  core reset, which every March start clears (27); March started on leaving BIST from its
+  drain state, with the engines' SRAM pins deselected (90); and a March failure flag, which
+  only a failing SRAM shows (92). At the top: the held-list heads of tracker entries 11 and
+  17 in slice 2 and 12 and 38 in slice 1, the sweep flag of entry 31 in slice 0 and the count
+  of entry 29 in slice 3, which need 12 to 39 flips at once in one slice (18, 104, 109, 107,
+  25, 26); a March last-read flag of slice 2, whose done flag the result register shows only
+  once all three engines are done (29); March started on leaving BIST from the drain state
+  (93); and slice 3's intake in its March state, where snoops already wait for `level_idle`
+  (99).
 - The random run (`+test=random`) reports 3.45 requests a cycle, short of the four that the
   plan expects from the two-entry queue per port and slice.
 - A flip running alone in one slice sends about 0.45 ownership requests a cycle, so it takes
@@ -76,8 +95,6 @@ The bench's twelve runs took 36.9 s of simulation together in run r13.
   estimates.
 - About 8,500 of the top's cells are hold buffers, most of them on scan paths behind a clock
   insertion of about 500 ps.
-- `make signoff` has not yet been run from a clean checkout in one go; its stages were run one
-  by one on kept builds.
 
 ## Build and test
 
@@ -94,7 +111,7 @@ both levels. It closes with a count of passed and failed steps. Other targets:
 |---|---|
 | `make route` | both levels through routing, fill and GDS, slice first, with the slice's views for the top |
 | `make signoff` | every level to GDS, the sign-off command on each, slice first, then `make checks` |
-| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, four-state reset, skew, flat timing, flat IR, the top's feed points |
+| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, four-state reset, skew, flat timing, flat IR, the top's feed points, the slices' reset inputs |
 | `make checks-bad` | each own check on its bad case in `tests/cases`, where it must fail |
 | `make ir-maps` | pictures of the static IR drop from both sign-off runs |
 | `make picture-<level>` | a picture of the level at its latest stage |
