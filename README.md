@@ -25,7 +25,7 @@ signoff` found every layout stage up to date, ran the sign-off command on each l
 and then the project's own checks. The slice ends in SIGNOFF PASS with all 28 of its checks
 passing, the top in SIGNOFF PASS with all 30 of its checks passing (`levels` included), and
 every own check passed. Margarite-DCOH is therefore signed off at commit c835775, with
-`signoff/pending` empty. The layouts of r14 are identical to those of r13, byte for byte.
+`signoff/pending` empty. The layouts of r14 equal those of r13: their DEF files, and the slice's netlist and parasitics, compare equal byte for byte.
 
 One own check was added after that run: `reset-release`, which holds the slice's routed
 netlist to the structure that the top's hold exception on the slices' reset pins rests on.
