@@ -77,8 +77,7 @@
       "+test=stream",
       "+test=full",
       "+test=bist",
-      "+test=core_reset",
-      "+test=other_resets",
+      "+test=resets",
       "+test=registers",
       "+test=order",
       "+test=slice"

@@ -93,7 +93,7 @@ netlists of both levels, in the sign-off command's gate-level simulation (run r1
      - Credit counters start at zero and ``mc_credit_init`` asks for credits. Link tags carry
        an epoch bit that flips at every core reset, and old-epoch or free-entry messages are
        dropped and counted. The host link's coherence state is reset with the core.
-     - ``core_reset``
+     - ``resets``
    * - R9
      - The top has flops on ``clk``, ``csr_clk`` and ``wrck``, and each slice on ``clk`` and
        ``wrck``. Chains that never mix clocks need several scan ports per level, and the plan
@@ -150,7 +150,7 @@ netlists of both levels, in the sign-off command's gate-level simulation (run r1
      - ``mc_credit_init`` restarts both channels of the port. The controller discards an
        unfinished write-back and grants a credit only for each entry that is free at that
        moment.
-     - ``core_reset``
+     - ``resets``
    * - M1
      - A snoop was decided for a granule with no tracker entry, and its answer was still
        waiting when a request started a flip of that granule. The flip's ownership request
@@ -168,7 +168,7 @@ netlists of both levels, in the sign-off command's gate-level simulation (run r1
      - None in the agent, since a wider epoch only moves the case. The integration notes
        require the host link to deliver or discard old-epoch messages before the core is
        reset again.
-     - ``core_reset``, ``murphi/flip_messages.m`` (reset run)
+     - ``resets``, ``murphi/flip_messages.m`` (reset run)
    * - M3
      - An accelerator write waited in the memory controller when the host, having snooped
        its line, returned the line dirty to a new flip. The controller ordered only commands

@@ -258,7 +258,7 @@ Response that outlived two core resets (``flip_messages_reset``)
 
     Change (``LINK_DRAINS_BEFORE_RESET``), for the integration notes in the section
     Resets: the host link must deliver or discard every response and data beat of the old
-    epoch before the core is reset again. Testbench: ``+test=core_reset``, two core resets in
+    epoch before the core is reset again. Testbench: ``+test=resets``, two core resets in
     a row while a response waits in the host model.
 
 Write-back ahead of an older command (``flip_messages``, with the first change)

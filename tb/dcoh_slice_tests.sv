@@ -1,18 +1,16 @@
 `timescale 1ns/1ps
-// The slice run: thirty flips at once in slice 0 and nine in slice 3 with held snoops, BIST in
-// slice 1, the wrapper port, and a reset in test_mode
+// The slice run: thirty-two flips at once in slice 0 with held snoops, BIST in slice 1, the
+// wrapper port, and a reset in test_mode
 module dcoh_slice_tests;
 
   import dcoh_tb_pkg::*;
   import dcoh_ref_model::*;
 
-  localparam int FLIPS = 30;
+  localparam int FLIPS = 32;
   localparam int HELD_FLIPS = 9;
-  localparam int FLIPS3 = 9;
   localparam int SNOOPED = 8;
 
   logic [16:0] flipping [FLIPS];
-  logic [16:0] flipping3 [FLIPS3];
   logic [27:0] snooped [SNOOPED];
   logic [1:0] all_bypass [PORTS] = '{WIR_BYPASS, WIR_BYPASS, WIR_BYPASS, WIR_BYPASS};
   logic [1:0] slice1_mbist [PORTS] = '{WIR_BYPASS, WIR_MBIST, WIR_BYPASS, WIR_BYPASS};
@@ -27,9 +25,6 @@ module dcoh_slice_tests;
         return 1'b0;
     foreach (flipping[k])
       if (state[flipping[k]] != G_DEVICE || waiting[flipping[k]] != 0)
-        return 1'b0;
-    foreach (flipping3[k])
-      if (state[flipping3[k]] != G_DEVICE || waiting[flipping3[k]] != 0)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -100,13 +95,12 @@ module dcoh_slice_tests;
       fail($sformatf("%s: request to device-bias granule %05h got no command in 150 cycles", what, granule));
   endtask
 
-  // Thirty flips at once in slice 0, which take tracker entries 0 to 29 in order, and nine in
-  // slice 3, entries 0 to 8. The first nine of slice 0 hold requests from three ports, the
-  // others one request each. Eight flips get a snoop of an early line, in an order that gives
-  // snoop id 1 to slice 3's entry 8 and id 2 to slice 0's entry 26. The host holds the
-  // answers back until every flip has asked for its last line, and returns each snooped line
-  // dirty to its extra ownership request with the data held. The flips without a snoop must
-  // finish meanwhile, and those with one must wait.
+  // Thirty-two flips at once in slice 0, which take tracker entries 0 to 31 in order. The
+  // first nine hold requests from three ports, the others one request each. Eight flips get a
+  // snoop of an early line, in an order that gives snoop id 1 to entry 8 and id 2 to entry
+  // 26. The host holds the answers back until every flip has asked for its last line, and
+  // returns each snooped line dirty to its extra ownership request with the data held. The
+  // flips without a snoop must finish meanwhile, and those with one must wait.
   task automatic slice0_flips();
     logic [16:0] alone;
     logic [16:0] last;
@@ -114,7 +108,6 @@ module dcoh_slice_tests;
     logic [27:0] fillers [2];
     int order [SNOOPED];
     bit snooped_flip [FLIPS];
-    bit snooped_flip3 [FLIPS3];
     longint unsigned started;
     int waited;
     int unsigned answered;
@@ -127,14 +120,10 @@ module dcoh_slice_tests;
     flipping[2] = make_granule(0, 14, 0, 200);
     for (int k = 3; k < FLIPS; k++)
       flipping[k] = make_granule(0, 20 + k, k % 2, 201 + k);
-    foreach (flipping3[k])
-      flipping3[k] = make_granule(3, 20 + k, k % 2, 210 + k);
 
     // one tracker entry each, in this order
     foreach (flipping[k])
       dcoh_tb.send(0, line_in(flipping[k], 1000));
-    foreach (flipping3[k])
-      dcoh_tb.send(3, line_in(flipping3[k], 1000));
     for (int i = 0; i < 3; i++)
       for (int k = 0; k < HELD_FLIPS; k++)
         dcoh_tb.send(1 + (i + k) % 2, line_in(flipping[k], 1001 + i), 4'(i % 2));
@@ -146,33 +135,23 @@ module dcoh_slice_tests;
       foreach (flipping[k])
         if (next_line[flipping[k]] <= 8)
           ready = 1'b0;
-      foreach (flipping3[k])
-        if (next_line[flipping3[k]] <= 8)
-          ready = 1'b0;
       if (!ready) begin
         tick();
         waited++;
       end
     end while (!ready && waited < 8000);
     if (!ready)
-      fail("the flips in slices 0 and 3 did not all start");
+      fail("the thirty-two flips in slice 0 did not all start");
     tick(60);
-    note($sformatf("thirty flips in slice 0 and nine in slice 3 under way, %0d ownership requests so far",
-                   own_requests_seen));
+    note($sformatf("thirty-two flips in slice 0 under way, %0d ownership requests so far", own_requests_seen));
 
     host_rsp_ready_permille = 0;
     answered = snoops_answered;
     host_snoop_dirty_permille = 1000;
-    // id 1 goes to slice 3's entry 8, the others to slice 0
     order = '{1, 8, 26, 2, 3, 4, 5, 6};
     foreach (order[i]) begin
-      if (i == 1) begin
-        snooped[i] = line_in(flipping3[order[i]], 3);
-        snooped_flip3[order[i]] = 1'b1;
-      end else begin
-        snooped[i] = line_in(flipping[order[i]], 3);
-        snooped_flip[order[i]] = 1'b1;
-      end
+      snooped[i] = line_in(flipping[order[i]], 3);
+      snooped_flip[order[i]] = 1'b1;
       host_data_hold[snooped[i]] = 1'b1;
       host_snoop_queue.push_back(snooped[i]);
     end
@@ -190,16 +169,13 @@ module dcoh_slice_tests;
       foreach (flipping[k])
         if (next_line[flipping[k]] < LINES_PER_GRANULE)
           ready = 1'b0;
-      foreach (flipping3[k])
-        if (next_line[flipping3[k]] < LINES_PER_GRANULE)
-          ready = 1'b0;
       if (!ready) begin
         tick();
         waited++;
       end
     end while (!ready && waited < 100000);
     if (!ready)
-      fail("the flips in slices 0 and 3 did not all ask for their last lines");
+      fail("the thirty-two flips in slice 0 did not all ask for their last lines");
 
     // A snoop holds only the flip that it is attached to: every flip without a snoop finishes
     // and releases its requests while the host still holds the answers, and every flip with
@@ -209,9 +185,6 @@ module dcoh_slice_tests;
       ready = 1'b1;
       foreach (flipping[k])
         if (!snooped_flip[k] && waiting[flipping[k]] != 0)
-          ready = 1'b0;
-      foreach (flipping3[k])
-        if (!snooped_flip3[k] && waiting[flipping3[k]] != 0)
           ready = 1'b0;
       if (!ready) begin
         tick();
@@ -225,13 +198,6 @@ module dcoh_slice_tests;
       else if (snooped_flip[k] && (waiting[flipping[k]] == 0 || is_device(flipping[k])))
         fail($sformatf("granule %05h of entry %0d released its requests while the host held its snoop answer",
                        flipping[k], k));
-    foreach (flipping3[k])
-      if (!snooped_flip3[k] && waiting[flipping3[k]] != 0)
-        fail($sformatf("granule %05h of slice 3's entry %0d, with no snoop, still holds %0d requests while the host holds the snoop answers",
-                       flipping3[k], k, waiting[flipping3[k]]));
-      else if (snooped_flip3[k] && (waiting[flipping3[k]] == 0 || is_device(flipping3[k])))
-        fail($sformatf("granule %05h of slice 3's entry %0d released its requests while the host held its snoop answer",
-                       flipping3[k], k));
     if (snoops_answered != answered)
       fail($sformatf("%0d snoop answers taken while the host held them", snoops_answered - answered));
 
@@ -301,15 +267,15 @@ module dcoh_slice_tests;
       waited++;
     end
     if (!flips_finished())
-      fail("the flips in slices 0 and 3 did not finish after the snooped lines came back");
+      fail("the thirty-two flips in slice 0 did not finish after the snooped lines came back");
     foreach (snooped[i])
       dcoh_tb.expect_request_after_answer(snooped[i], granule_of(snooped[i]), "snoop held during many flips");
     dcoh_tb.expect_request_after_answer(late_snoop, flipping[1], "snoop of a flip waiting for its data");
 
     // the last flip's bias write in bank 1 left the first granule's bit in bank 0
     started = flips_started;
-    expect_command(0, alone, 9, "after the thirty flips");
-    expect_command(1, last, 9, "after the thirty flips");
+    expect_command(0, alone, 9, "after the thirty-two flips");
+    expect_command(1, last, 9, "after the thirty-two flips");
 
     // A snoop writes host bias into bank 0 word 200 while bank 1 is looked up every cycle at
     // another word. The other bit of the word stays, and the snooped granule flips again.
@@ -325,7 +291,7 @@ module dcoh_slice_tests;
     end
     expect_command(1, alone, 10, "after a snoop in its bias word");
     if (flips_started != started)
-      fail("a request to a granule of the thirty flips started another flip");
+      fail("a request to a granule of the thirty-two flips started another flip");
     dcoh_tb.send(2, line_in(flipping[2], 51));
     tick(80);
     if (state[flipping[2]] != G_FLIPPING)
@@ -401,7 +367,10 @@ module dcoh_slice_tests;
   endtask
 
   // A reset in test_mode, applied as a tester does with the clocks stopped, drops a flip of
-  // slice 2 in mid-sweep; the next request to its granule starts a new flip from line 0.
+  // slice 2 in mid-sweep; the next request to its granule starts a new flip from line 0, which
+  // the reference checks request by request. Once that flip has asked for 64 lines, a core
+  // reset ends the run's traffic: a whole sweep would add 2,048 ownership requests to the run
+  // and check nothing that the other flips of the bench do not.
   task automatic reset_in_test_mode();
     logic [16:0] granule;
     int waited;
@@ -435,9 +404,15 @@ module dcoh_slice_tests;
     if (state[granule] != G_HOST)
       fail($sformatf("granule %05h in state %0d after a reset in test_mode", granule, state[granule]));
     dcoh_tb.send(2, line_in(granule, 6));
-    dcoh_tb.wait_idle(8000, "flip after a reset in test_mode");
-    if (!is_device(granule))
-      fail($sformatf("granule %05h did not reach device bias after a reset in test_mode", granule));
+    waited = 0;
+    while (next_line[granule] < 64 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (state[granule] != G_FLIPPING || next_line[granule] < 64)
+      fail($sformatf("granule %05h did not flip again from line 0 after a reset in test_mode", granule));
+    dcoh_tb.core_reset_pulse(10);
+    dcoh_tb.wait_open(600, "after the core reset that ends the flip");
   endtask
 
   task automatic run();

@@ -485,8 +485,10 @@ module dcoh_tb;
     wsp_run(op, shifted_out);
   endtask
 
+  // The results leave slice 3 first and the top last. With shifts given, only that many bits
+  // are shifted out after the capture, and the results beyond them read as zero.
   task automatic read_results(input bit top_mbist, input logic [3:0] slice_mbist, output logic [15:0] top_result,
-                              output logic [28:0] slice_result [PORTS]);
+                              output logic [28:0] slice_result [PORTS], input int shifts = 0);
     wsp_op_t op;
     logic [255:0] shifted_out;
     int offset;
@@ -495,7 +497,11 @@ module dcoh_tb;
     op.bits = top_mbist ? TOP_RESULT_BITS : 1;
     for (int s = 0; s < PORTS; s++)
       op.bits += slice_mbist[s] ? SLICE_RESULT_BITS : 1;
+    if (shifts > 0 && shifts < op.bits)
+      op.bits = shifts;
     wsp_run(op, shifted_out);
+    for (int i = op.bits; i < 256; i++)
+      shifted_out[i] = 1'b0;
     offset = 0;
     for (int s = PORTS - 1; s >= 0; s--) begin
       slice_result[s] = '0;
@@ -1483,22 +1489,27 @@ module dcoh_tb;
     // starts only once its flip has finished.
     while (cycle < entered + 900)
       @(posedge clk);
-    read_results(1'b1, 4'hF, top_result, slice_result);
+    read_results(1'b1, 4'hF, top_result, slice_result, PORTS * SLICE_RESULT_BITS);
     for (int s = 0; s < PORTS; s++)
       check_march_not_done(s, slice_result[s], entered);
     while (!is_device(flipping) && cycle < entered + 6000)
       @(posedge clk);
     flip_end = cycle;
-    // read again once slice 2 has drained, so that its March has begun
+    // Read again once slice 2 has drained, so that its March has begun: slices 3 and 2 lie
+    // nearest the serial output, so their 58 bits are enough. The first poll for the end of
+    // every March comes once slice 2's could have finished.
     while (waiting[flipping] != 0 && cycle < flip_end + 500)
       @(posedge clk);
     tick(100);
-    read_results(1'b1, 4'hF, top_result, slice_result);
+    read_results(1'b1, 4'hF, top_result, slice_result, 2 * SLICE_RESULT_BITS);
     check_march_not_done(2, slice_result[2], flip_end);
+    while (cycle < flip_end + 2800)
+      @(posedge clk);
     done = 1'b0;
     polls = 0;
     while (!done && polls < 8) begin
-      tick(1000);
+      if (polls > 0)
+        tick(1000);
       read_results(1'b1, 4'hF, top_result, slice_result);
       note($sformatf("BIST results: top %04h, slices %08h %08h %08h %08h", top_result, slice_result[0],
                      slice_result[1], slice_result[2], slice_result[3]));
@@ -1516,13 +1527,11 @@ module dcoh_tb;
       fail("the top ran March while the slices were still in their BIST state");
     if (waiting[flipping] != 0)
       fail("the flip's held requests had not finished when slice 2 ran March");
-    tick(1000);
-    read_results(1'b1, 4'hF, top_result, slice_result);
-    if (top_result[0] || top_result[8])
-      fail($sformatf("the top ran March while the idle slices were still in their BIST state (result %04h)",
-                     top_result));
 
-    // the slices leave and clear, the top's March follows once everything is idle
+    // The slices leave and clear, and the top's March follows once everything is idle. The
+    // clear takes about 260 cycles and March C- on 64 words 640, so the top cannot be done at
+    // the first poll, 600 cycles after the slices left, unless it ran March while the idle
+    // slices were still in their BIST state.
     started = flips_started;
     set_instructions(WIR_MBIST, all_bypass);
     for (int s = 0; s < PORTS; s++)
@@ -1535,6 +1544,9 @@ module dcoh_tb;
       read_results(1'b1, 4'h0, top_result, slice_result);
       polls++;
       done = top_done(top_result);
+      if (polls == 1 && (top_result[0] || top_result[8]))
+        fail($sformatf("the top ran March while the idle slices were still in their BIST state (result %04h)",
+                       top_result));
     end
     $display("top BIST result read %0d cycles after the slices left BIST", cycle - entered);
     if (!done)
@@ -1615,8 +1627,9 @@ module dcoh_tb;
     finish_run(2000);
   endtask
 
-  // rst_n alone in mid-traffic, between the two beats of a write-back and in mid-flip.
-  task automatic test_core_reset();
+  // Each reset alone in mid-traffic: csr_rst_n and wrstn first, then rst_n between the two
+  // beats of a write-back and in mid-flip. The two device-bias granules serve both parts.
+  task automatic test_resets();
     logic [16:0] device0;
     logic [16:0] device1;
     logic [16:0] flipping;
@@ -1630,12 +1643,13 @@ module dcoh_tb;
     int kept_beats;
     int discarded;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
     power_up();
     device0 = make_granule(0, 8, 0, 100);
     device1 = make_granule(1, 8, 0, 101);
     flipping = make_granule(2, 8, 0, 102);
     make_device('{device0, device1});
+    other_resets_alone(device0, device1);
 
     // traffic, slow memory on port 0, credit noise on port 1, a dirty flip on slice 2
     mem_drain_permille[0] = 250;
@@ -1696,6 +1710,10 @@ module dcoh_tb;
       end
     end
     $display("core reset released with %0d old-epoch messages waiting", stale_count);
+    // Port 0's slow memory has served its purpose, holding commands at the reset. At full
+    // speed again, it lets the dirty lines of the flips that follow be written back at the
+    // rate of their ownership requests.
+    mem_drain_permille[0] = 1000;
     tick(2);
     csr_read(REG_STATUS, status, resp);
     if (status[0] !== 1'b0)
@@ -1804,10 +1822,8 @@ module dcoh_tb;
     finish_run(1000);
   endtask
 
-  // csr_rst_n alone and wrstn alone in mid-traffic.
-  task automatic test_other_resets();
-    logic [16:0] device0;
-    logic [16:0] device1;
+  // csr_rst_n alone and wrstn alone in mid-traffic to two device-bias granules
+  task automatic other_resets_alone(input logic [16:0] device0, input logic [16:0] device1);
     axil_op_t op;
     axil_result_t result;
     wsp_op_t wsp;
@@ -1819,11 +1835,6 @@ module dcoh_tb;
     longint unsigned released_at;
     bit found;
 
-    watchdog_cycles = 14000;
-    power_up();
-    device0 = make_granule(0, 12, 0, 130);
-    device1 = make_granule(1, 12, 0, 131);
-    make_device('{device0, device1});
     for (int p = 0; p < PORTS; p++) begin
       acc_valid_permille[p] = 500;
       for (int i = 0; i < 1000; i++)
@@ -1961,7 +1972,8 @@ module dcoh_tb;
     wsp_run(wsp, shifted_out);
     if (shifted_out[9:0] !== 10'b0)
       fail($sformatf("instruction registers after wrstn shift out %03h, expected 0", shifted_out[9:0]));
-    finish_run(6000);
+    wait_idle(6000, "traffic after csr_rst_n and wrstn");
+    check_counters("after csr_rst_n and wrstn");
   endtask
 
   // Registers, their clear, SLVERR and concurrent accesses.
@@ -2236,8 +2248,7 @@ module dcoh_tb;
       "stream": test_stream();
       "full": test_full();
       "bist": test_bist();
-      "core_reset": test_core_reset();
-      "other_resets": test_other_resets();
+      "resets": test_resets();
       "registers": test_registers();
       "order": test_order();
       "slice": u_slice_tests.run();
