@@ -159,3 +159,13 @@ cell and macro area inside the core.
      - 0
      - 3,886 (slice); 7,047 (top)
      - `r14 <r14_signoff_clean_clone.rst>`_
+   * - r15
+     - slice, top
+     - sign-off (whole runs, fresh clone, shorter bench), own checks
+     - +83.7 (slice); +65.0 (top); +47.7 (flat)
+     - 0
+     - +11.6 (slice); +8.3 (top); +8.3 (flat)
+     - 0
+     - 0
+     - 3,886 (slice); 7,047 (top)
+     - `r15 <r15_signoff_shorter_bench.rst>`_

@@ -18,18 +18,16 @@ slice as the one point that carries its current) and `doc/images/dcoh_slice_ir.p
 
 ## State
 
-Run r14 signed off both levels from a fresh clone with an empty build folder. There `make
-route` first built both levels from RTL to GDS at commit 0b8d3aa; the clone then took commit
-c835775, which changes only the bench, the specification and `signoff/pending`, and `make
-signoff` found every layout stage up to date, ran the sign-off command on each level whole
-and then the project's own checks. The slice ends in SIGNOFF PASS with all 28 of its checks
-passing, the top in SIGNOFF PASS with all 30 of its checks passing (`levels` included), and
-every own check passed. Margarite-DCOH is therefore signed off at commit c835775, with
-`signoff/pending` empty. The layouts of r14 equal those of r13: their DEF files, and the slice's netlist and parasitics, compare equal byte for byte.
-
-One own check was added after that run: `reset-release`, which holds the slice's routed
-netlist to the structure that the top's hold exception on the slices' reset pins rests on.
-It passes on the r14 netlist, which it reads unchanged.
+Run r15 signed off both levels at commit 325e4ae from a fresh clone with an empty build
+folder: `make route abstract-dcoh_slice THREADS=8` built both levels from RTL to GDS, and
+`make signoff THREADS=8` ran the sign-off command on each level whole and then the project's
+own checks. The slice ends in SIGNOFF PASS with all 28 of its checks passing, the top in
+SIGNOFF PASS with all 30 of its checks passing (`levels` included), and every own check
+passed, `reset-release` among them. Margarite-DCOH is therefore signed off at commit 325e4ae,
+with `signoff/pending` empty. Since r14's commit c835775 the project gained the
+`reset-release` check and a new bench (commit 325e4ae, with the run lists of the two design
+files); the layouts of r15 equal those of r13 and r14 byte for byte (the DEF files, the
+netlists and the slice's parasitics).
 
 RTL freeze is declared at commit 22603ad, the last change to `rtl/`. Since then an RTL change
 needs a reason from a report, a review row or a failing test, and CI runs coverage.
@@ -41,35 +39,49 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | slack >= 0 at 1.176 ns | slice +83.7 ps, top +65.0 ps, in every mode and corner | r14 |
-| hold | >= 0 | slice +11.6 ps, top +8.3 ps | r14 |
-| flat timing, four slices in the top | >= 0 | setup +47.7 ps, hold +8.3 ps | r14 |
-| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r14 |
-| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r14 |
-| static IR at peak power, top | <= 1.8% | VDD 1.11%, VSS 1.68% (estimate, SRAM power from Liberty) | r14 |
-| static IR at peak power, slice | <= 0.6% | VDD 0.56%, VSS 0.53% (estimate) | r14 |
-| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 1.67%, VSS 2.21% at peak; 2.77% at 1.25 x (estimate) | r14 |
-| power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r14 |
-| slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r14 |
-| top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r14 |
-| SLVT share | <= 32% of cells | slice 1.4%, top 1.1% | r14 |
-| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 21.5 ps (fast) and 23.8 ps (slow); `csr_clk` 11.8 to 12.3 ps earlier on average | r14 |
-| cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r14 |
-| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r14 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r14 |
-| mutants, top | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 15 of 20 (75%) | r14 |
-| bench time | twelve runs under 40 s together | 43.2 s (slice run) and 45 s (top run) in r14; 44.8 s one after another on an idle machine (open) | r14 |
+| core clock, setup | slack >= 0 at 1.176 ns | slice +83.7 ps, top +65.0 ps, in every mode and corner | r15 |
+| hold | >= 0 | slice +11.6 ps, top +8.3 ps | r15 |
+| flat timing, four slices in the top | >= 0 | setup +47.7 ps, hold +8.3 ps | r15 |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r15 |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r15 |
+| static IR at peak power, top | <= 1.8% | VDD 1.11%, VSS 1.68% (estimate, SRAM power from Liberty) | r15 |
+| static IR at peak power, slice | <= 0.6% | VDD 0.56%, VSS 0.53% (estimate) | r15 |
+| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 1.67%, VSS 2.21% at peak; 2.77% at 1.25 x (estimate) | r15 |
+| power at peak | | 91.9 mW for the agent, 18.8 mW a slice (estimate) | r15 |
+| slice outline, utilization | near square, 53% | 103.2 um square, 51.5% placed, 54.0% routed | r15 |
+| top outline, channel | channel <= 12 um | 217.632 x 290.080 um, channel 10.080 um | r15 |
+| SLVT share | <= 32% of cells | slice 1.4%, top 1.1% | r15 |
+| clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 21.5 ps (fast) and 23.8 ps (slow); `csr_clk` 11.8 to 12.3 ps earlier on average | r15 |
+| cells | about 112,000 as placed | 139,355 routed (4 x 23,355 + 45,935) | r15 |
+| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r15 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r15 |
+| mutants, top | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 15 of 20 (75%) | r15 |
+| bench time | at most twelve runs, under 40 s together | eleven runs, 234,905 cycles: 39.1 s in the slice's sign-off run, 41.6 s in the top's (open) | r15 |
 
 ## Known weaknesses
 
-- The bench's twelve runs took 43.2 s together in the slice's sign-off run of r14 and 45.2 s
-  in the top's, where they run beside other checks, and 44.8 s one after another on an
-  otherwise idle machine (the runs of commit f2c0a55): more than the 40 s that the bench is
-  held to. The slice run alone took 20.3 s of that, for about 95,000 cycles: it holds thirty
-  flips at once in slice 0 and nine in slice 3 (80,000 ownership requests, at most one a
-  cycle on the host link), because the mutants of tracker entries 17, 26 and 29 of slice 0
-  and of entry 8 of slice 3 show only there, and both levels' mutant bars need them. The
-  other eleven runs took 24.5 s.
+- The bench's eleven runs took 39.1 s together in the slice's sign-off run of r15 and 41.6 s
+  in the top's, for the same 234,905 cycles: the 40 s that the bench is held to is met in one
+  run and missed in the other. The sign-off command runs them beside its other checks, and on
+  this machine the same run alone took from 11.6 s to 18.1 s within an hour (the slice run
+  of commit ebf25df, five times), so the figure moves by a quarter either way. What limits
+  it is the design's flip: every flip asks the host for its 2,048 lines, a slice sends at most
+  0.8 ownership requests a cycle and the host link carries one, and the mutant bars need
+  thirty-two flips at once in slice 0,
+  because the mutants of tracker entries 17, 26, 29 and 31 show only there. That is 65,500
+  ownership requests and 84,467 cycles of the slice run, more than a third of the bench. The
+  simulation's time per cycle is mostly the design's model: in a profile of the slice run the
+  testbench's associative arrays take about 5%. Three attempts were made. Running slice
+  3's nine flips after slice 0's thirty instead of beside them took 104,600 cycles instead of
+  95,400 and was not landed. Commit 325e4ae took the bench from 254,383 to 234,905 cycles
+  (slice 3's nine flips replaced by two more in slice 0, whose entry 31 the top's mutants
+  needed; the flip after the reset in `test_mode` ended after 64 lines; the three resets in
+  one run sharing its device-bias granules; the BIST run's wrapper reads cut to the bits that
+  it checks): 39.1 s and 41.6 s in r15, against 43.2 s and 45.2 s in r14. A `wrck` that stops
+  between wrapper operations saved 2.4% of the instructions of a run without them
+  (cachegrind of the latency run), too little to change the outcome, and was not landed.
+  Slice 3's entry-8 snoop hold (top mutant 0), which only those nine flips showed, is now a
+  survivor, and the sweep flag of slice 0's entry 31 (top mutant 25) is caught instead.
 - The mutants that survive (`signoff help function`, mutants) are, by reading the RTL and not
   by proof: at the slice, an extra read of bias bank 0 on bank-1 lookups, whose data no output
   uses (4); tracker entry 15's granule clock inverted, which loads the same value half a cycle
@@ -78,16 +90,20 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
   core reset, which every March start clears (27); March started on leaving BIST from its
   drain state, with the engines' SRAM pins deselected (90); and a March failure flag, which
   only a failing SRAM shows (92). At the top: the held-list heads of tracker entries 11 and
-  17 in slice 2 and 12 and 38 in slice 1, the sweep flag of entry 31 in slice 0 and the count
-  of entry 29 in slice 3, which need 12 to 39 flips at once in one slice (18, 104, 109, 107,
-  25, 26); a March last-read flag of slice 2, whose done flag the result register shows only
+  17 in slice 2 and 12 and 38 in slice 1, the snoop hold of entry 8 in slice 3 and the count
+  of entry 29 in slice 3, which need 9 to 39 flips at once in one slice (18, 104, 109, 107,
+  0, 26); a March last-read flag of slice 2, whose done flag the result register shows only
   once all three engines are done (29); March started on leaving BIST from the drain state
   (93); and slice 3's intake in its March state, where snoops already wait for `level_idle`
   (99).
 - The random run (`+test=random`) reports 3.45 requests a cycle, short of the four that the
   plan expects from the two-entry queue per port and slice.
-- A flip running alone in one slice sends about 0.45 ownership requests a cycle, so it takes
-  about 4,600 cycles.
+- A flip running alone in one slice sends about 0.8 ownership requests a cycle, held there by
+  the slice's four ownership credits against their round trip through the top, so its 2,048
+  lines take about 2,560 cycles (the registers run, with its flip's first and last ownership
+  request printed for the count). Flips in two or more slices share the host link, which
+  carries one request a cycle. An earlier line here gave 0.45 a cycle and 4,600 cycles; that
+  figure named no run and does not hold for this RTL.
 - The epoch is one bit, so the host link must deliver or discard the old epoch's messages
   before the next core reset (`doc/interface.rst`, Resets).
 - The top's VSS drop is 1.68% of its 1.8% share, and the flat drop on VSS is 2.21% of 2.4%.
