@@ -214,11 +214,17 @@ module request_queue #(
   assign slot_candidates  = slot_free & ~named_slot;
   assign lowest_candidate = slot_candidates & (~slot_candidates + 1'b1);
 
-  always_comb begin
-    lowest_index = 7'd0;
+  // Each bit of the index is set by the slots whose number has it. The index and the slot
+  // kinds below are written as operations on whole vectors, which a simulator evaluates once a
+  // cycle rather than once for each slot.
+  function automatic logic [SLOTS-1:0] slots_with_bit(input int index_bit);
     for (int slot = 0; slot < SLOTS; slot++)
-      if (lowest_candidate[slot])
-        lowest_index = lowest_index | 7'(slot);
+      slots_with_bit[slot] = 1'((slot >> index_bit) & 1);
+  endfunction
+
+  for (genvar index_bit = 0; index_bit < 7; index_bit++) begin : g_index
+    localparam logic [SLOTS-1:0] WITH_BIT = slots_with_bit(index_bit);
+    assign lowest_index[index_bit] = |(lowest_candidate & WITH_BIT);
   end
 
   always_ff @(posedge clk) begin
@@ -235,9 +241,8 @@ module request_queue #(
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++)
-      if (append && named_slot[slot])
-        slot_answer[slot] <= decided_answer;
+    if (append)
+      slot_answer <= (slot_answer & ~named_slot) | (decided_answer ? named_slot : '0);
   end
 
   assign slots_ok = free_count > 8'(slots_in_lookup);
