@@ -175,10 +175,11 @@ model:
 # sign-off of every level from a clean build
 # Each level is built to GDS and judged whole, the slice first, since the top reads its views
 # and its own run. The project's checks then read both runs. A level that fails leaves the
-# other steps running, and the target fails at the end.
+# other steps running, and the target fails at the end. SIGNOFF_FLAGS=--record writes the
+# runs' figures to runs/signoff.csv, after a change that moves them.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) power-sources
 signoff_level = mkdir -p $(SIGNOFF_OUT); \
-  signoff run -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) signoff/$(1).toml | tee $(SIGNOFF_OUT)/$(1).log; \
+  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) signoff/$(1).toml | tee $(SIGNOFF_OUT)/$(1).log; \
   tail -n 1 $(SIGNOFF_OUT)/$(1).log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
 signoff:
