@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 37.566, 39.040], ["M9", 37.566, 42.040], ["M9", 37.566, 45.040], ["M9", 37.566, 48.040], ["M9", 37.566, 51.040], ["M9", 32.566, 39.040], ["M9", 32.566, 42.040], ["M9", 32.566, 45.040], ["M9", 32.566, 48.040], ["M9", 32.566, 51.040], ["M9", 27.566, 39.040], ["M9", 27.566, 42.040], ["M9", 27.566, 45.040], ["M9", 27.566, 48.040], ["M9", 27.566, 51.040], ["M9", 37.566, 139.040], ["M9", 37.566, 142.040], ["M9", 37.566, 145.040], ["M9", 37.566, 148.040], ["M9", 37.566, 151.040], ["M9", 32.566, 139.040], ["M9", 32.566, 142.040], ["M9", 32.566, 145.040], ["M9", 32.566, 148.040], ["M9", 32.566, 151.040], ["M9", 27.566, 139.040], ["M9", 27.566, 142.040], ["M9", 27.566, 145.040], ["M9", 27.566, 148.040], ["M9", 27.566, 151.040], ["M9", 37.566, 239.040], ["M9", 37.566, 242.040], ["M9", 37.566, 245.040], ["M9", 37.566, 248.040], ["M9", 37.566, 251.040], ["M9", 32.566, 239.040], ["M9", 32.566, 242.040], ["M9", 32.566, 245.040], ["M9", 32.566, 248.040], ["M9", 32.566, 251.040], ["M9", 27.566, 239.040], ["M9", 27.566, 242.040], ["M9", 27.566, 245.040], ["M9", 27.566, 248.040], ["M9", 27.566, 251.040], ["M9", 87.566, 89.040], ["M9", 87.566, 92.040], ["M9", 87.566, 95.040], ["M9", 87.566, 98.040], ["M9", 87.566, 101.040], ["M9", 82.566, 89.040], ["M9", 82.566, 92.040], ["M9", 82.566, 95.040], ["M9", 82.566, 98.040], ["M9", 82.566, 101.040], ["M9", 77.566, 89.040], ["M9", 77.566, 92.040], ["M9", 77.566, 95.040], ["M9", 77.566, 98.040], ["M9", 77.566, 101.040], ["M9", 87.566, 189.040], ["M9", 87.566, 192.040], ["M9", 87.566, 195.040], ["M9", 87.566, 198.040], ["M9", 87.566, 201.040], ["M9", 82.566, 189.040], ["M9", 82.566, 192.040], ["M9", 82.566, 195.040], ["M9", 82.566, 198.040], ["M9", 82.566, 201.040], ["M9", 77.566, 189.040], ["M9", 77.566, 192.040], ["M9", 77.566, 195.040], ["M9", 77.566, 198.040], ["M9", 77.566, 201.040], ["M9", 137.566, 39.040], ["M9", 137.566, 42.040], ["M9", 137.566, 45.040], ["M9", 137.566, 48.040], ["M9", 137.566, 51.040], ["M9", 132.566, 39.040], ["M9", 132.566, 42.040], ["M9", 132.566, 45.040], ["M9", 132.566, 48.040], ["M9", 132.566, 51.040], ["M9", 127.566, 39.040], ["M9", 127.566, 42.040], ["M9", 127.566, 45.040], ["M9", 127.566, 48.040], ["M9", 127.566, 51.040], ["M9", 137.566, 139.040], ["M9", 137.566, 142.040], ["M9", 137.566, 145.040], ["M9", 137.566, 148.040], ["M9", 137.566, 151.040], ["M9", 132.566, 139.040], ["M9", 132.566, 142.040], ["M9", 132.566, 145.040], ["M9", 132.566, 148.040], ["M9", 132.566, 151.040], ["M9", 127.566, 139.040], ["M9", 127.566, 142.040], ["M9", 127.566, 145.040], ["M9", 127.566, 148.040], ["M9", 127.566, 151.040], ["M9", 137.566, 239.040], ["M9", 137.566, 242.040], ["M9", 137.566, 245.040], ["M9", 137.566, 248.040], ["M9", 137.566, 251.040], ["M9", 132.566, 239.040], ["M9", 132.566, 242.040], ["M9", 132.566, 245.040], ["M9", 132.566, 248.040], ["M9", 132.566, 251.040], ["M9", 127.566, 239.040], ["M9", 127.566, 242.040], ["M9", 127.566, 245.040], ["M9", 127.566, 248.040], ["M9", 127.566, 251.040], ["M9", 187.566, 89.040], ["M9", 187.566, 92.040], ["M9", 187.566, 95.040], ["M9", 187.566, 98.040], ["M9", 187.566, 101.040], ["M9", 182.566, 89.040], ["M9", 182.566, 92.040], ["M9", 182.566, 95.040], ["M9", 182.566, 98.040], ["M9", 182.566, 101.040], ["M9", 177.566, 89.040], ["M9", 177.566, 92.040], ["M9", 177.566, 95.040], ["M9", 177.566, 98.040], ["M9", 177.566, 101.040], ["M9", 187.566, 189.040], ["M9", 187.566, 192.040], ["M9", 187.566, 195.040], ["M9", 187.566, 198.040], ["M9", 187.566, 201.040], ["M9", 182.566, 189.040], ["M9", 182.566, 192.040], ["M9", 182.566, 195.040], ["M9", 182.566, 198.040], ["M9", 182.566, 201.040], ["M9", 177.566, 189.040], ["M9", 177.566, 192.040], ["M9", 177.566, 195.040], ["M9", 177.566, 198.040], ["M9", 177.566, 201.040]]
-sources.VSS = [["M9", 40.066, 89.040], ["M9", 40.066, 92.040], ["M9", 40.066, 95.040], ["M9", 40.066, 98.040], ["M9", 40.066, 101.040], ["M9", 35.066, 89.040], ["M9", 35.066, 92.040], ["M9", 35.066, 95.040], ["M9", 35.066, 98.040], ["M9", 35.066, 101.040], ["M9", 30.066, 89.040], ["M9", 30.066, 92.040], ["M9", 30.066, 95.040], ["M9", 30.066, 98.040], ["M9", 30.066, 101.040], ["M9", 40.066, 189.040], ["M9", 40.066, 192.040], ["M9", 40.066, 195.040], ["M9", 40.066, 198.040], ["M9", 40.066, 201.040], ["M9", 35.066, 189.040], ["M9", 35.066, 192.040], ["M9", 35.066, 195.040], ["M9", 35.066, 198.040], ["M9", 35.066, 201.040], ["M9", 30.066, 189.040], ["M9", 30.066, 192.040], ["M9", 30.066, 195.040], ["M9", 30.066, 198.040], ["M9", 30.066, 201.040], ["M9", 90.066, 39.040], ["M9", 90.066, 42.040], ["M9", 90.066, 45.040], ["M9", 90.066, 48.040], ["M9", 90.066, 51.040], ["M9", 85.066, 39.040], ["M9", 85.066, 42.040], ["M9", 85.066, 45.040], ["M9", 85.066, 48.040], ["M9", 85.066, 51.040], ["M9", 80.066, 39.040], ["M9", 80.066, 42.040], ["M9", 80.066, 45.040], ["M9", 80.066, 48.040], ["M9", 80.066, 51.040], ["M9", 90.066, 139.040], ["M9", 90.066, 142.040], ["M9", 90.066, 145.040], ["M9", 90.066, 148.040], ["M9", 90.066, 151.040], ["M9", 85.066, 139.040], ["M9", 85.066, 142.040], ["M9", 85.066, 145.040], ["M9", 85.066, 148.040], ["M9", 85.066, 151.040], ["M9", 80.066, 139.040], ["M9", 80.066, 142.040], ["M9", 80.066, 145.040], ["M9", 80.066, 148.040], ["M9", 80.066, 151.040], ["M9", 90.066, 239.040], ["M9", 90.066, 242.040], ["M9", 90.066, 245.040], ["M9", 90.066, 248.040], ["M9", 90.066, 251.040], ["M9", 85.066, 239.040], ["M9", 85.066, 242.040], ["M9", 85.066, 245.040], ["M9", 85.066, 248.040], ["M9", 85.066, 251.040], ["M9", 80.066, 239.040], ["M9", 80.066, 242.040], ["M9", 80.066, 245.040], ["M9", 80.066, 248.040], ["M9", 80.066, 251.040], ["M9", 140.066, 89.040], ["M9", 140.066, 92.040], ["M9", 140.066, 95.040], ["M9", 140.066, 98.040], ["M9", 140.066, 101.040], ["M9", 135.066, 89.040], ["M9", 135.066, 92.040], ["M9", 135.066, 95.040], ["M9", 135.066, 98.040], ["M9", 135.066, 101.040], ["M9", 130.066, 89.040], ["M9", 130.066, 92.040], ["M9", 130.066, 95.040], ["M9", 130.066, 98.040], ["M9", 130.066, 101.040], ["M9", 140.066, 189.040], ["M9", 140.066, 192.040], ["M9", 140.066, 195.040], ["M9", 140.066, 198.040], ["M9", 140.066, 201.040], ["M9", 135.066, 189.040], ["M9", 135.066, 192.040], ["M9", 135.066, 195.040], ["M9", 135.066, 198.040], ["M9", 135.066, 201.040], ["M9", 130.066, 189.040], ["M9", 130.066, 192.040], ["M9", 130.066, 195.040], ["M9", 130.066, 198.040], ["M9", 130.066, 201.040], ["M9", 190.066, 39.040], ["M9", 190.066, 42.040], ["M9", 190.066, 45.040], ["M9", 190.066, 48.040], ["M9", 190.066, 51.040], ["M9", 185.066, 39.040], ["M9", 185.066, 42.040], ["M9", 185.066, 45.040], ["M9", 185.066, 48.040], ["M9", 185.066, 51.040], ["M9", 180.066, 39.040], ["M9", 180.066, 42.040], ["M9", 180.066, 45.040], ["M9", 180.066, 48.040], ["M9", 180.066, 51.040], ["M9", 190.066, 139.040], ["M9", 190.066, 142.040], ["M9", 190.066, 145.040], ["M9", 190.066, 148.040], ["M9", 190.066, 151.040], ["M9", 185.066, 139.040], ["M9", 185.066, 142.040], ["M9", 185.066, 145.040], ["M9", 185.066, 148.040], ["M9", 185.066, 151.040], ["M9", 180.066, 139.040], ["M9", 180.066, 142.040], ["M9", 180.066, 145.040], ["M9", 180.066, 148.040], ["M9", 180.066, 151.040], ["M9", 190.066, 239.040], ["M9", 190.066, 242.040], ["M9", 190.066, 245.040], ["M9", 190.066, 248.040], ["M9", 190.066, 251.040], ["M9", 185.066, 239.040], ["M9", 185.066, 242.040], ["M9", 185.066, 245.040], ["M9", 185.066, 248.040], ["M9", 185.066, 251.040], ["M9", 180.066, 239.040], ["M9", 180.066, 242.040], ["M9", 180.066, 245.040], ["M9", 180.066, 248.040], ["M9", 180.066, 251.040]]
+sources.VDD = [["M9", 37.726, 39.104], ["M9", 37.726, 42.104], ["M9", 37.726, 45.104], ["M9", 37.726, 48.104], ["M9", 37.726, 51.104], ["M9", 32.726, 39.104], ["M9", 32.726, 42.104], ["M9", 32.726, 45.104], ["M9", 32.726, 48.104], ["M9", 32.726, 51.104], ["M9", 27.726, 39.104], ["M9", 27.726, 42.104], ["M9", 27.726, 45.104], ["M9", 27.726, 48.104], ["M9", 27.726, 51.104], ["M9", 37.726, 139.104], ["M9", 37.726, 142.104], ["M9", 37.726, 145.104], ["M9", 37.726, 148.104], ["M9", 37.726, 151.104], ["M9", 32.726, 139.104], ["M9", 32.726, 142.104], ["M9", 32.726, 145.104], ["M9", 32.726, 148.104], ["M9", 32.726, 151.104], ["M9", 27.726, 139.104], ["M9", 27.726, 142.104], ["M9", 27.726, 145.104], ["M9", 27.726, 148.104], ["M9", 27.726, 151.104], ["M9", 37.726, 239.104], ["M9", 37.726, 242.104], ["M9", 37.726, 245.104], ["M9", 37.726, 248.104], ["M9", 37.726, 251.104], ["M9", 32.726, 239.104], ["M9", 32.726, 242.104], ["M9", 32.726, 245.104], ["M9", 32.726, 248.104], ["M9", 32.726, 251.104], ["M9", 27.726, 239.104], ["M9", 27.726, 242.104], ["M9", 27.726, 245.104], ["M9", 27.726, 248.104], ["M9", 27.726, 251.104], ["M9", 87.726, 89.104], ["M9", 87.726, 92.104], ["M9", 87.726, 95.104], ["M9", 87.726, 98.104], ["M9", 87.726, 101.104], ["M9", 82.726, 89.104], ["M9", 82.726, 92.104], ["M9", 82.726, 95.104], ["M9", 82.726, 98.104], ["M9", 82.726, 101.104], ["M9", 77.726, 89.104], ["M9", 77.726, 92.104], ["M9", 77.726, 95.104], ["M9", 77.726, 98.104], ["M9", 77.726, 101.104], ["M9", 87.726, 189.104], ["M9", 87.726, 192.104], ["M9", 87.726, 195.104], ["M9", 87.726, 198.104], ["M9", 87.726, 201.104], ["M9", 82.726, 189.104], ["M9", 82.726, 192.104], ["M9", 82.726, 195.104], ["M9", 82.726, 198.104], ["M9", 82.726, 201.104], ["M9", 77.726, 189.104], ["M9", 77.726, 192.104], ["M9", 77.726, 195.104], ["M9", 77.726, 198.104], ["M9", 77.726, 201.104], ["M9", 137.726, 39.104], ["M9", 137.726, 42.104], ["M9", 137.726, 45.104], ["M9", 137.726, 48.104], ["M9", 137.726, 51.104], ["M9", 132.726, 39.104], ["M9", 132.726, 42.104], ["M9", 132.726, 45.104], ["M9", 132.726, 48.104], ["M9", 132.726, 51.104], ["M9", 127.726, 39.104], ["M9", 127.726, 42.104], ["M9", 127.726, 45.104], ["M9", 127.726, 48.104], ["M9", 127.726, 51.104], ["M9", 137.726, 139.104], ["M9", 137.726, 142.104], ["M9", 137.726, 145.104], ["M9", 137.726, 148.104], ["M9", 137.726, 151.104], ["M9", 132.726, 139.104], ["M9", 132.726, 142.104], ["M9", 132.726, 145.104], ["M9", 132.726, 148.104], ["M9", 132.726, 151.104], ["M9", 127.726, 139.104], ["M9", 127.726, 142.104], ["M9", 127.726, 145.104], ["M9", 127.726, 148.104], ["M9", 127.726, 151.104], ["M9", 137.726, 239.104], ["M9", 137.726, 242.104], ["M9", 137.726, 245.104], ["M9", 137.726, 248.104], ["M9", 137.726, 251.104], ["M9", 132.726, 239.104], ["M9", 132.726, 242.104], ["M9", 132.726, 245.104], ["M9", 132.726, 248.104], ["M9", 132.726, 251.104], ["M9", 127.726, 239.104], ["M9", 127.726, 242.104], ["M9", 127.726, 245.104], ["M9", 127.726, 248.104], ["M9", 127.726, 251.104], ["M9", 187.726, 89.104], ["M9", 187.726, 92.104], ["M9", 187.726, 95.104], ["M9", 187.726, 98.104], ["M9", 187.726, 101.104], ["M9", 182.726, 89.104], ["M9", 182.726, 92.104], ["M9", 182.726, 95.104], ["M9", 182.726, 98.104], ["M9", 182.726, 101.104], ["M9", 177.726, 89.104], ["M9", 177.726, 92.104], ["M9", 177.726, 95.104], ["M9", 177.726, 98.104], ["M9", 177.726, 101.104], ["M9", 187.726, 189.104], ["M9", 187.726, 192.104], ["M9", 187.726, 195.104], ["M9", 187.726, 198.104], ["M9", 187.726, 201.104], ["M9", 182.726, 189.104], ["M9", 182.726, 192.104], ["M9", 182.726, 195.104], ["M9", 182.726, 198.104], ["M9", 182.726, 201.104], ["M9", 177.726, 189.104], ["M9", 177.726, 192.104], ["M9", 177.726, 195.104], ["M9", 177.726, 198.104], ["M9", 177.726, 201.104]]
+sources.VSS = [["M9", 40.226, 89.104], ["M9", 40.226, 92.104], ["M9", 40.226, 95.104], ["M9", 40.226, 98.104], ["M9", 40.226, 101.104], ["M9", 35.226, 89.104], ["M9", 35.226, 92.104], ["M9", 35.226, 95.104], ["M9", 35.226, 98.104], ["M9", 35.226, 101.104], ["M9", 30.226, 89.104], ["M9", 30.226, 92.104], ["M9", 30.226, 95.104], ["M9", 30.226, 98.104], ["M9", 30.226, 101.104], ["M9", 40.226, 189.104], ["M9", 40.226, 192.104], ["M9", 40.226, 195.104], ["M9", 40.226, 198.104], ["M9", 40.226, 201.104], ["M9", 35.226, 189.104], ["M9", 35.226, 192.104], ["M9", 35.226, 195.104], ["M9", 35.226, 198.104], ["M9", 35.226, 201.104], ["M9", 30.226, 189.104], ["M9", 30.226, 192.104], ["M9", 30.226, 195.104], ["M9", 30.226, 198.104], ["M9", 30.226, 201.104], ["M9", 90.226, 39.104], ["M9", 90.226, 42.104], ["M9", 90.226, 45.104], ["M9", 90.226, 48.104], ["M9", 90.226, 51.104], ["M9", 85.226, 39.104], ["M9", 85.226, 42.104], ["M9", 85.226, 45.104], ["M9", 85.226, 48.104], ["M9", 85.226, 51.104], ["M9", 80.226, 39.104], ["M9", 80.226, 42.104], ["M9", 80.226, 45.104], ["M9", 80.226, 48.104], ["M9", 80.226, 51.104], ["M9", 90.226, 139.104], ["M9", 90.226, 142.104], ["M9", 90.226, 145.104], ["M9", 90.226, 148.104], ["M9", 90.226, 151.104], ["M9", 85.226, 139.104], ["M9", 85.226, 142.104], ["M9", 85.226, 145.104], ["M9", 85.226, 148.104], ["M9", 85.226, 151.104], ["M9", 80.226, 139.104], ["M9", 80.226, 142.104], ["M9", 80.226, 145.104], ["M9", 80.226, 148.104], ["M9", 80.226, 151.104], ["M9", 90.226, 239.104], ["M9", 90.226, 242.104], ["M9", 90.226, 245.104], ["M9", 90.226, 248.104], ["M9", 90.226, 251.104], ["M9", 85.226, 239.104], ["M9", 85.226, 242.104], ["M9", 85.226, 245.104], ["M9", 85.226, 248.104], ["M9", 85.226, 251.104], ["M9", 80.226, 239.104], ["M9", 80.226, 242.104], ["M9", 80.226, 245.104], ["M9", 80.226, 248.104], ["M9", 80.226, 251.104], ["M9", 140.226, 89.104], ["M9", 140.226, 92.104], ["M9", 140.226, 95.104], ["M9", 140.226, 98.104], ["M9", 140.226, 101.104], ["M9", 135.226, 89.104], ["M9", 135.226, 92.104], ["M9", 135.226, 95.104], ["M9", 135.226, 98.104], ["M9", 135.226, 101.104], ["M9", 130.226, 89.104], ["M9", 130.226, 92.104], ["M9", 130.226, 95.104], ["M9", 130.226, 98.104], ["M9", 130.226, 101.104], ["M9", 140.226, 189.104], ["M9", 140.226, 192.104], ["M9", 140.226, 195.104], ["M9", 140.226, 198.104], ["M9", 140.226, 201.104], ["M9", 135.226, 189.104], ["M9", 135.226, 192.104], ["M9", 135.226, 195.104], ["M9", 135.226, 198.104], ["M9", 135.226, 201.104], ["M9", 130.226, 189.104], ["M9", 130.226, 192.104], ["M9", 130.226, 195.104], ["M9", 130.226, 198.104], ["M9", 130.226, 201.104], ["M9", 190.226, 39.104], ["M9", 190.226, 42.104], ["M9", 190.226, 45.104], ["M9", 190.226, 48.104], ["M9", 190.226, 51.104], ["M9", 185.226, 39.104], ["M9", 185.226, 42.104], ["M9", 185.226, 45.104], ["M9", 185.226, 48.104], ["M9", 185.226, 51.104], ["M9", 180.226, 39.104], ["M9", 180.226, 42.104], ["M9", 180.226, 45.104], ["M9", 180.226, 48.104], ["M9", 180.226, 51.104], ["M9", 190.226, 139.104], ["M9", 190.226, 142.104], ["M9", 190.226, 145.104], ["M9", 190.226, 148.104], ["M9", 190.226, 151.104], ["M9", 185.226, 139.104], ["M9", 185.226, 142.104], ["M9", 185.226, 145.104], ["M9", 185.226, 148.104], ["M9", 185.226, 151.104], ["M9", 180.226, 139.104], ["M9", 180.226, 142.104], ["M9", 180.226, 145.104], ["M9", 180.226, 148.104], ["M9", 180.226, 151.104], ["M9", 190.226, 239.104], ["M9", 190.226, 242.104], ["M9", 190.226, 245.104], ["M9", 190.226, 248.104], ["M9", 190.226, 251.104], ["M9", 185.226, 239.104], ["M9", 185.226, 242.104], ["M9", 185.226, 245.104], ["M9", 185.226, 248.104], ["M9", 185.226, 251.104], ["M9", 180.226, 239.104], ["M9", 180.226, 242.104], ["M9", 180.226, 245.104], ["M9", 180.226, 248.104], ["M9", 180.226, 251.104]]
 # end of bump feed points
 
 # clock domain crossings
