@@ -241,8 +241,10 @@ The floorplan script repeats this calculation on the synthesized netlist, so the
 follows the real count. The 10% allowed at first for the clock tree and repair proved short:
 from the scan netlist to the routed layout the slice's cell area grew by 14.9% and the spine's
 by 25%, mostly hold buffers in front of scan inputs (run r11). The settings now allow 14% and
-22%, which makes the slice 103.2 um square, placed at 51.5% and routed at 54.0%, and the top
-217.632 x 290.080 um (runs r12 and r13). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
+22%, which made the slice 103.2 um square, placed at 51.5% and routed at 54.0%, and the top
+217.632 x 290.080 um (runs r12 and r13). With the request queue's netlist of commit a6b2f1d
+the slice is 103.328 um square, placed at 52% and routed at 54.3%, and the top 217.952 x
+290.208 um (run r16). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
 kit's M6 tracks have a pitch of 0.064 um and an offset of 0.016 um, so on such a side they map
 onto themselves when the slice is mirrored about the x axis, and the horizontal centre line
 falls on a track.
@@ -464,7 +466,9 @@ every 25 um on M8 and M9. At 0.401 ohm a square that spreads a bump's current th
 (run r12). With the stripes above, alternating every 2.5 um, each net sees about 1.3 ohm a
 square, every bump feeds the three stripes of its net under its 16 um pad, and the drop is
 1.11% on VDD and 1.68% on VSS (run r13). The slice's own drop is 0.56% (VDD) and 0.53% (VSS)
-against its 0.6%.
+against its 0.6%. On the slice netlist of commit a6b2f1d (run r16) a slice draws 18.8 mW and
+the agent 92.2 mW, and the top's drop is 1.18% on VDD and 1.69% on VSS; the slice's is
+unchanged.
 
 
 Test

@@ -169,3 +169,13 @@ cell and macro area inside the core.
      - 0
      - 3,886 (slice); 7,047 (top)
      - `r15 <r15_signoff_shorter_bench.rst>`_
+   * - r16
+     - slice, top
+     - sign-off (whole runs, fresh clone, request queue as whole vectors), own checks
+     - +60.1 (slice); +79.2 (top); +59.9 (flat)
+     - 0
+     - +13.5 (slice); +8.6 (top); +8.6 (flat)
+     - 0
+     - 0
+     - 3,922 (slice); 7,027 (top)
+     - `r16 <r16_signoff_request_queue_vectors.rst>`_
