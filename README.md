@@ -69,8 +69,9 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 
 - The bench's eleven runs took 37.4 s together in the slice's sign-off run of r16 and 41.5 s
   in the top's (the sign-off command's `rtl_simulation_s`), for the same 234,905 cycles, and
-  40.5 s in a run of the top's bench check alone on an otherwise idle machine: the 40 s that
-  the bench is held to is met in one run and missed in the others. The sign-off command runs
+  40.5 s in a run of the top's bench check alone on an otherwise idle machine, and 44 s in the
+  local CI run of commit 8cdd77c: the 40 s that the bench is held to is met in one run and
+  missed in the others. The sign-off command runs
   the eleven runs side by side and beside its other checks, and this machine's speed moves a
   great deal: the latency run alone took 1.67 s, 2.28 s and 2.60 s one after another, and the
   eleven runs one after another took from 23.9 s to 45.4 s in three rounds. What limits it is
