@@ -35,9 +35,10 @@ weaknesses).
 
 RTL freeze was declared at commit 22603ad. Commit a6b2f1d changed `rtl/slice/request_queue.sv`
 after it, for the bench time that the top's sign-off report of r15 gave as over 40 s, with a
-profile that put about a sixth of the simulation in those two loops; the sign-off
-equivalence checks of r16 prove each level's netlist equal to the new RTL with `scan_en` at 0. Since then an RTL
-change needs a reason from a report, a review row or a failing test, and CI runs coverage.
+profile that put about a sixth of the simulation in those two loops; the sign-off equivalence
+checks of r16 prove each level's netlist equal to the new RTL with `scan_en` at 0. Since then
+an RTL change needs a reason from a report, a review row or a failing test, and CI runs
+coverage.
 
 ## Targets and results
 
