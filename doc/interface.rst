@@ -503,7 +503,7 @@ slice port             dir    width   function
 ``own_valid``          out    1       ownership request of a flip
 ``own_line``           out    28
 ``own_entry``          out    6       tracker entry
-``own_credit``         in     1       one slot of the top's ownership buffer freed (4 slots)
+``own_credit``         in     1       one slot of the top's ownership buffer freed (5 slots)
 ``done_rsp_valid``     in     1       a request of this entry was answered clean
 ``done_rsp_entry``     in     6
 ``done_wb_valid``      in     1       a dirty line of this entry was written back

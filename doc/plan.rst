@@ -125,7 +125,10 @@ latency run (``+test=latency``) prints ``FIGURE device_read_latency``.
 Every flow across the boundary is credited. A credit comes back in four cycles at best. The
 receiver captures a transfer one cycle after it is sent, frees the slot and registers the
 credit one cycle later, and the sender captures the credit after one more cycle. The sender
-must count a captured credit in the same cycle, or the loop takes five cycles.
+must count a captured credit in the same cycle, or the loop takes five cycles. The flip
+sequencer decides a request in the cycle that it counts the credit and registers it twice,
+in its issue stage and in its ownership request register, before it reaches the boundary.
+Its loop takes five cycles, so the top's ownership buffer has five slots for each slice.
 
 =================================  =====  ========================================================
 loop                               slots  rate it allows
@@ -133,7 +136,7 @@ loop                               slots  rate it allows
 crossbar to slice (``in_credit``)  8      one a cycle, with four slots to spare for stalls
 slice to memory port               4      one a cycle
 (``cmd_credit``)
-slice to ownership buffer          4      one a cycle, which a slice flipping alone can use
+slice to ownership buffer          5      one a cycle over a loop of five, for a slice flipping alone
 (``own_credit``)
 top to snoop buffer                4      one a cycle
 (``snp_credit``)

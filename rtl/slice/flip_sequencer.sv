@@ -52,6 +52,9 @@ module flip_sequencer #(
   // buffer, well under the counter's range.
   localparam int COUNT_BITS = 8;
 
+  // Slots of the top's ownership buffer for this slice
+  localparam logic [2:0] OWN_SLOTS = 3'd5;
+
   localparam logic [1:0] SNOOP_EMPTY  = 2'd0;
   localparam logic [1:0] SNOOP_OPEN   = 2'd1;
   localparam logic [1:0] SNOOP_WAIT   = 2'd2;
@@ -321,7 +324,7 @@ module flip_sequencer #(
   // Credits and bias writes in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      own_credits  <= 3'd4;
+      own_credits  <= OWN_SLOTS;
       bias_pending <= '0;
     end else begin
       own_credits  <= own_credits - 3'(repeat_go || sweep_go) + 3'(own_credit);

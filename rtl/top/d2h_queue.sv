@@ -1,4 +1,4 @@
-// Device-to-host ownership requests. Each slice's flip requests wait in a buffer of four,
+// Device-to-host ownership requests. Each slice's flip requests wait in a buffer of five,
 // and a round-robin arbiter picks one a cycle. The request reserves a free recall entry,
 // whose number with the epoch bit becomes the request's tag, and is held in the d2h_req
 // register until the host takes it. A request is held back while a snoop of the same line
@@ -37,12 +37,15 @@ module d2h_queue (
   localparam int SLICES  = 4;
   localparam int ENTRIES = 64;
 
-  // Ownership buffers, four slots for each slice
-  localparam int SLOTS = 4;
+  // Ownership buffers, five slots for each slice
+  // A slice decides a request two edges before it reaches the boundary register, so its
+  // credit loop is five cycles long: five slots let a slice flipping alone send one request
+  // a cycle.
+  localparam int SLOTS = 5;
 
   logic [SLICES-1:0][2:0] buffer_count;
-  logic [SLICES-1:0][1:0] buffer_read;
-  logic [SLICES-1:0][1:0] buffer_write;
+  logic [SLICES-1:0][2:0] buffer_read;
+  logic [SLICES-1:0][2:0] buffer_write;
   logic [27:0]            slot_line  [SLICES][SLOTS];
   logic [5:0]             slot_entry [SLICES][SLOTS];
   logic [27:0]            head_line  [SLICES];
@@ -52,15 +55,24 @@ module d2h_queue (
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (own_valid[s] && (buffer_write[s] == 2'(k))) begin
+        if (own_valid[s] && (buffer_write[s] == 3'(k))) begin
           slot_line[s][k]  <= own_line[s*28 +: 28];
           slot_entry[s][k] <= own_entry[s*6 +: 6];
         end
       end
     end
 
-    assign head_line[s]  = slot_line[s][buffer_read[s]];
-    assign head_entry[s] = slot_entry[s][buffer_read[s]];
+    // The read pointer names slots 0 to 4 only, so each slot is selected by its own
+    // compare and no index falls outside the buffer.
+    always_comb begin
+      head_line[s]  = 28'd0;
+      head_entry[s] = 6'd0;
+      for (int k = 0; k < SLOTS; k++)
+        if (buffer_read[s] == 3'(k)) begin
+          head_line[s]  = slot_line[s][k];
+          head_entry[s] = slot_entry[s][k];
+        end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -74,9 +86,9 @@ module d2h_queue (
       for (int s = 0; s < SLICES; s++) begin
         buffer_count[s] <= buffer_count[s] + 3'(own_valid[s]) - 3'(pop[s]);
         if (own_valid[s])
-          buffer_write[s] <= buffer_write[s] + 2'd1;
+          buffer_write[s] <= (buffer_write[s] == 3'(SLOTS - 1)) ? 3'd0 : buffer_write[s] + 3'd1;
         if (pop[s])
-          buffer_read[s] <= buffer_read[s] + 2'd1;
+          buffer_read[s] <= (buffer_read[s] == 3'(SLOTS - 1)) ? 3'd0 : buffer_read[s] + 3'd1;
       end
     end
   end
