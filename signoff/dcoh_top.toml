@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 37.726, 39.104], ["M9", 37.726, 42.104], ["M9", 37.726, 45.104], ["M9", 37.726, 48.104], ["M9", 37.726, 51.104], ["M9", 32.726, 39.104], ["M9", 32.726, 42.104], ["M9", 32.726, 45.104], ["M9", 32.726, 48.104], ["M9", 32.726, 51.104], ["M9", 27.726, 39.104], ["M9", 27.726, 42.104], ["M9", 27.726, 45.104], ["M9", 27.726, 48.104], ["M9", 27.726, 51.104], ["M9", 37.726, 139.104], ["M9", 37.726, 142.104], ["M9", 37.726, 145.104], ["M9", 37.726, 148.104], ["M9", 37.726, 151.104], ["M9", 32.726, 139.104], ["M9", 32.726, 142.104], ["M9", 32.726, 145.104], ["M9", 32.726, 148.104], ["M9", 32.726, 151.104], ["M9", 27.726, 139.104], ["M9", 27.726, 142.104], ["M9", 27.726, 145.104], ["M9", 27.726, 148.104], ["M9", 27.726, 151.104], ["M9", 37.726, 239.104], ["M9", 37.726, 242.104], ["M9", 37.726, 245.104], ["M9", 37.726, 248.104], ["M9", 37.726, 251.104], ["M9", 32.726, 239.104], ["M9", 32.726, 242.104], ["M9", 32.726, 245.104], ["M9", 32.726, 248.104], ["M9", 32.726, 251.104], ["M9", 27.726, 239.104], ["M9", 27.726, 242.104], ["M9", 27.726, 245.104], ["M9", 27.726, 248.104], ["M9", 27.726, 251.104], ["M9", 87.726, 89.104], ["M9", 87.726, 92.104], ["M9", 87.726, 95.104], ["M9", 87.726, 98.104], ["M9", 87.726, 101.104], ["M9", 82.726, 89.104], ["M9", 82.726, 92.104], ["M9", 82.726, 95.104], ["M9", 82.726, 98.104], ["M9", 82.726, 101.104], ["M9", 77.726, 89.104], ["M9", 77.726, 92.104], ["M9", 77.726, 95.104], ["M9", 77.726, 98.104], ["M9", 77.726, 101.104], ["M9", 87.726, 189.104], ["M9", 87.726, 192.104], ["M9", 87.726, 195.104], ["M9", 87.726, 198.104], ["M9", 87.726, 201.104], ["M9", 82.726, 189.104], ["M9", 82.726, 192.104], ["M9", 82.726, 195.104], ["M9", 82.726, 198.104], ["M9", 82.726, 201.104], ["M9", 77.726, 189.104], ["M9", 77.726, 192.104], ["M9", 77.726, 195.104], ["M9", 77.726, 198.104], ["M9", 77.726, 201.104], ["M9", 137.726, 39.104], ["M9", 137.726, 42.104], ["M9", 137.726, 45.104], ["M9", 137.726, 48.104], ["M9", 137.726, 51.104], ["M9", 132.726, 39.104], ["M9", 132.726, 42.104], ["M9", 132.726, 45.104], ["M9", 132.726, 48.104], ["M9", 132.726, 51.104], ["M9", 127.726, 39.104], ["M9", 127.726, 42.104], ["M9", 127.726, 45.104], ["M9", 127.726, 48.104], ["M9", 127.726, 51.104], ["M9", 137.726, 139.104], ["M9", 137.726, 142.104], ["M9", 137.726, 145.104], ["M9", 137.726, 148.104], ["M9", 137.726, 151.104], ["M9", 132.726, 139.104], ["M9", 132.726, 142.104], ["M9", 132.726, 145.104], ["M9", 132.726, 148.104], ["M9", 132.726, 151.104], ["M9", 127.726, 139.104], ["M9", 127.726, 142.104], ["M9", 127.726, 145.104], ["M9", 127.726, 148.104], ["M9", 127.726, 151.104], ["M9", 137.726, 239.104], ["M9", 137.726, 242.104], ["M9", 137.726, 245.104], ["M9", 137.726, 248.104], ["M9", 137.726, 251.104], ["M9", 132.726, 239.104], ["M9", 132.726, 242.104], ["M9", 132.726, 245.104], ["M9", 132.726, 248.104], ["M9", 132.726, 251.104], ["M9", 127.726, 239.104], ["M9", 127.726, 242.104], ["M9", 127.726, 245.104], ["M9", 127.726, 248.104], ["M9", 127.726, 251.104], ["M9", 187.726, 89.104], ["M9", 187.726, 92.104], ["M9", 187.726, 95.104], ["M9", 187.726, 98.104], ["M9", 187.726, 101.104], ["M9", 182.726, 89.104], ["M9", 182.726, 92.104], ["M9", 182.726, 95.104], ["M9", 182.726, 98.104], ["M9", 182.726, 101.104], ["M9", 177.726, 89.104], ["M9", 177.726, 92.104], ["M9", 177.726, 95.104], ["M9", 177.726, 98.104], ["M9", 177.726, 101.104], ["M9", 187.726, 189.104], ["M9", 187.726, 192.104], ["M9", 187.726, 195.104], ["M9", 187.726, 198.104], ["M9", 187.726, 201.104], ["M9", 182.726, 189.104], ["M9", 182.726, 192.104], ["M9", 182.726, 195.104], ["M9", 182.726, 198.104], ["M9", 182.726, 201.104], ["M9", 177.726, 189.104], ["M9", 177.726, 192.104], ["M9", 177.726, 195.104], ["M9", 177.726, 198.104], ["M9", 177.726, 201.104]]
-sources.VSS = [["M9", 40.226, 89.104], ["M9", 40.226, 92.104], ["M9", 40.226, 95.104], ["M9", 40.226, 98.104], ["M9", 40.226, 101.104], ["M9", 35.226, 89.104], ["M9", 35.226, 92.104], ["M9", 35.226, 95.104], ["M9", 35.226, 98.104], ["M9", 35.226, 101.104], ["M9", 30.226, 89.104], ["M9", 30.226, 92.104], ["M9", 30.226, 95.104], ["M9", 30.226, 98.104], ["M9", 30.226, 101.104], ["M9", 40.226, 189.104], ["M9", 40.226, 192.104], ["M9", 40.226, 195.104], ["M9", 40.226, 198.104], ["M9", 40.226, 201.104], ["M9", 35.226, 189.104], ["M9", 35.226, 192.104], ["M9", 35.226, 195.104], ["M9", 35.226, 198.104], ["M9", 35.226, 201.104], ["M9", 30.226, 189.104], ["M9", 30.226, 192.104], ["M9", 30.226, 195.104], ["M9", 30.226, 198.104], ["M9", 30.226, 201.104], ["M9", 90.226, 39.104], ["M9", 90.226, 42.104], ["M9", 90.226, 45.104], ["M9", 90.226, 48.104], ["M9", 90.226, 51.104], ["M9", 85.226, 39.104], ["M9", 85.226, 42.104], ["M9", 85.226, 45.104], ["M9", 85.226, 48.104], ["M9", 85.226, 51.104], ["M9", 80.226, 39.104], ["M9", 80.226, 42.104], ["M9", 80.226, 45.104], ["M9", 80.226, 48.104], ["M9", 80.226, 51.104], ["M9", 90.226, 139.104], ["M9", 90.226, 142.104], ["M9", 90.226, 145.104], ["M9", 90.226, 148.104], ["M9", 90.226, 151.104], ["M9", 85.226, 139.104], ["M9", 85.226, 142.104], ["M9", 85.226, 145.104], ["M9", 85.226, 148.104], ["M9", 85.226, 151.104], ["M9", 80.226, 139.104], ["M9", 80.226, 142.104], ["M9", 80.226, 145.104], ["M9", 80.226, 148.104], ["M9", 80.226, 151.104], ["M9", 90.226, 239.104], ["M9", 90.226, 242.104], ["M9", 90.226, 245.104], ["M9", 90.226, 248.104], ["M9", 90.226, 251.104], ["M9", 85.226, 239.104], ["M9", 85.226, 242.104], ["M9", 85.226, 245.104], ["M9", 85.226, 248.104], ["M9", 85.226, 251.104], ["M9", 80.226, 239.104], ["M9", 80.226, 242.104], ["M9", 80.226, 245.104], ["M9", 80.226, 248.104], ["M9", 80.226, 251.104], ["M9", 140.226, 89.104], ["M9", 140.226, 92.104], ["M9", 140.226, 95.104], ["M9", 140.226, 98.104], ["M9", 140.226, 101.104], ["M9", 135.226, 89.104], ["M9", 135.226, 92.104], ["M9", 135.226, 95.104], ["M9", 135.226, 98.104], ["M9", 135.226, 101.104], ["M9", 130.226, 89.104], ["M9", 130.226, 92.104], ["M9", 130.226, 95.104], ["M9", 130.226, 98.104], ["M9", 130.226, 101.104], ["M9", 140.226, 189.104], ["M9", 140.226, 192.104], ["M9", 140.226, 195.104], ["M9", 140.226, 198.104], ["M9", 140.226, 201.104], ["M9", 135.226, 189.104], ["M9", 135.226, 192.104], ["M9", 135.226, 195.104], ["M9", 135.226, 198.104], ["M9", 135.226, 201.104], ["M9", 130.226, 189.104], ["M9", 130.226, 192.104], ["M9", 130.226, 195.104], ["M9", 130.226, 198.104], ["M9", 130.226, 201.104], ["M9", 190.226, 39.104], ["M9", 190.226, 42.104], ["M9", 190.226, 45.104], ["M9", 190.226, 48.104], ["M9", 190.226, 51.104], ["M9", 185.226, 39.104], ["M9", 185.226, 42.104], ["M9", 185.226, 45.104], ["M9", 185.226, 48.104], ["M9", 185.226, 51.104], ["M9", 180.226, 39.104], ["M9", 180.226, 42.104], ["M9", 180.226, 45.104], ["M9", 180.226, 48.104], ["M9", 180.226, 51.104], ["M9", 190.226, 139.104], ["M9", 190.226, 142.104], ["M9", 190.226, 145.104], ["M9", 190.226, 148.104], ["M9", 190.226, 151.104], ["M9", 185.226, 139.104], ["M9", 185.226, 142.104], ["M9", 185.226, 145.104], ["M9", 185.226, 148.104], ["M9", 185.226, 151.104], ["M9", 180.226, 139.104], ["M9", 180.226, 142.104], ["M9", 180.226, 145.104], ["M9", 180.226, 148.104], ["M9", 180.226, 151.104], ["M9", 190.226, 239.104], ["M9", 190.226, 242.104], ["M9", 190.226, 245.104], ["M9", 190.226, 248.104], ["M9", 190.226, 251.104], ["M9", 185.226, 239.104], ["M9", 185.226, 242.104], ["M9", 185.226, 245.104], ["M9", 185.226, 248.104], ["M9", 185.226, 251.104], ["M9", 180.226, 239.104], ["M9", 180.226, 242.104], ["M9", 180.226, 245.104], ["M9", 180.226, 248.104], ["M9", 180.226, 251.104]]
+sources.VDD = [["M9", 37.726, 39.648], ["M9", 37.726, 42.648], ["M9", 37.726, 45.648], ["M9", 37.726, 48.648], ["M9", 37.726, 51.648], ["M9", 32.726, 39.648], ["M9", 32.726, 42.648], ["M9", 32.726, 45.648], ["M9", 32.726, 48.648], ["M9", 32.726, 51.648], ["M9", 27.726, 39.648], ["M9", 27.726, 42.648], ["M9", 27.726, 45.648], ["M9", 27.726, 48.648], ["M9", 27.726, 51.648], ["M9", 37.726, 139.648], ["M9", 37.726, 142.648], ["M9", 37.726, 145.648], ["M9", 37.726, 148.648], ["M9", 37.726, 151.648], ["M9", 32.726, 139.648], ["M9", 32.726, 142.648], ["M9", 32.726, 145.648], ["M9", 32.726, 148.648], ["M9", 32.726, 151.648], ["M9", 27.726, 139.648], ["M9", 27.726, 142.648], ["M9", 27.726, 145.648], ["M9", 27.726, 148.648], ["M9", 27.726, 151.648], ["M9", 37.726, 239.648], ["M9", 37.726, 242.648], ["M9", 37.726, 245.648], ["M9", 37.726, 248.648], ["M9", 37.726, 251.648], ["M9", 32.726, 239.648], ["M9", 32.726, 242.648], ["M9", 32.726, 245.648], ["M9", 32.726, 248.648], ["M9", 32.726, 251.648], ["M9", 27.726, 239.648], ["M9", 27.726, 242.648], ["M9", 27.726, 245.648], ["M9", 27.726, 248.648], ["M9", 27.726, 251.648], ["M9", 87.726, 89.648], ["M9", 87.726, 92.648], ["M9", 87.726, 95.648], ["M9", 87.726, 98.648], ["M9", 87.726, 101.648], ["M9", 82.726, 89.648], ["M9", 82.726, 92.648], ["M9", 82.726, 95.648], ["M9", 82.726, 98.648], ["M9", 82.726, 101.648], ["M9", 77.726, 89.648], ["M9", 77.726, 92.648], ["M9", 77.726, 95.648], ["M9", 77.726, 98.648], ["M9", 77.726, 101.648], ["M9", 87.726, 189.648], ["M9", 87.726, 192.648], ["M9", 87.726, 195.648], ["M9", 87.726, 198.648], ["M9", 87.726, 201.648], ["M9", 82.726, 189.648], ["M9", 82.726, 192.648], ["M9", 82.726, 195.648], ["M9", 82.726, 198.648], ["M9", 82.726, 201.648], ["M9", 77.726, 189.648], ["M9", 77.726, 192.648], ["M9", 77.726, 195.648], ["M9", 77.726, 198.648], ["M9", 77.726, 201.648], ["M9", 137.726, 39.648], ["M9", 137.726, 42.648], ["M9", 137.726, 45.648], ["M9", 137.726, 48.648], ["M9", 137.726, 51.648], ["M9", 132.726, 39.648], ["M9", 132.726, 42.648], ["M9", 132.726, 45.648], ["M9", 132.726, 48.648], ["M9", 132.726, 51.648], ["M9", 127.726, 39.648], ["M9", 127.726, 42.648], ["M9", 127.726, 45.648], ["M9", 127.726, 48.648], ["M9", 127.726, 51.648], ["M9", 137.726, 139.648], ["M9", 137.726, 142.648], ["M9", 137.726, 145.648], ["M9", 137.726, 148.648], ["M9", 137.726, 151.648], ["M9", 132.726, 139.648], ["M9", 132.726, 142.648], ["M9", 132.726, 145.648], ["M9", 132.726, 148.648], ["M9", 132.726, 151.648], ["M9", 127.726, 139.648], ["M9", 127.726, 142.648], ["M9", 127.726, 145.648], ["M9", 127.726, 148.648], ["M9", 127.726, 151.648], ["M9", 137.726, 239.648], ["M9", 137.726, 242.648], ["M9", 137.726, 245.648], ["M9", 137.726, 248.648], ["M9", 137.726, 251.648], ["M9", 132.726, 239.648], ["M9", 132.726, 242.648], ["M9", 132.726, 245.648], ["M9", 132.726, 248.648], ["M9", 132.726, 251.648], ["M9", 127.726, 239.648], ["M9", 127.726, 242.648], ["M9", 127.726, 245.648], ["M9", 127.726, 248.648], ["M9", 127.726, 251.648], ["M9", 187.726, 89.648], ["M9", 187.726, 92.648], ["M9", 187.726, 95.648], ["M9", 187.726, 98.648], ["M9", 187.726, 101.648], ["M9", 182.726, 89.648], ["M9", 182.726, 92.648], ["M9", 182.726, 95.648], ["M9", 182.726, 98.648], ["M9", 182.726, 101.648], ["M9", 177.726, 89.648], ["M9", 177.726, 92.648], ["M9", 177.726, 95.648], ["M9", 177.726, 98.648], ["M9", 177.726, 101.648], ["M9", 187.726, 189.648], ["M9", 187.726, 192.648], ["M9", 187.726, 195.648], ["M9", 187.726, 198.648], ["M9", 187.726, 201.648], ["M9", 182.726, 189.648], ["M9", 182.726, 192.648], ["M9", 182.726, 195.648], ["M9", 182.726, 198.648], ["M9", 182.726, 201.648], ["M9", 177.726, 189.648], ["M9", 177.726, 192.648], ["M9", 177.726, 195.648], ["M9", 177.726, 198.648], ["M9", 177.726, 201.648]]
+sources.VSS = [["M9", 40.226, 89.648], ["M9", 40.226, 92.648], ["M9", 40.226, 95.648], ["M9", 40.226, 98.648], ["M9", 40.226, 101.648], ["M9", 35.226, 89.648], ["M9", 35.226, 92.648], ["M9", 35.226, 95.648], ["M9", 35.226, 98.648], ["M9", 35.226, 101.648], ["M9", 30.226, 89.648], ["M9", 30.226, 92.648], ["M9", 30.226, 95.648], ["M9", 30.226, 98.648], ["M9", 30.226, 101.648], ["M9", 40.226, 189.648], ["M9", 40.226, 192.648], ["M9", 40.226, 195.648], ["M9", 40.226, 198.648], ["M9", 40.226, 201.648], ["M9", 35.226, 189.648], ["M9", 35.226, 192.648], ["M9", 35.226, 195.648], ["M9", 35.226, 198.648], ["M9", 35.226, 201.648], ["M9", 30.226, 189.648], ["M9", 30.226, 192.648], ["M9", 30.226, 195.648], ["M9", 30.226, 198.648], ["M9", 30.226, 201.648], ["M9", 90.226, 39.648], ["M9", 90.226, 42.648], ["M9", 90.226, 45.648], ["M9", 90.226, 48.648], ["M9", 90.226, 51.648], ["M9", 85.226, 39.648], ["M9", 85.226, 42.648], ["M9", 85.226, 45.648], ["M9", 85.226, 48.648], ["M9", 85.226, 51.648], ["M9", 80.226, 39.648], ["M9", 80.226, 42.648], ["M9", 80.226, 45.648], ["M9", 80.226, 48.648], ["M9", 80.226, 51.648], ["M9", 90.226, 139.648], ["M9", 90.226, 142.648], ["M9", 90.226, 145.648], ["M9", 90.226, 148.648], ["M9", 90.226, 151.648], ["M9", 85.226, 139.648], ["M9", 85.226, 142.648], ["M9", 85.226, 145.648], ["M9", 85.226, 148.648], ["M9", 85.226, 151.648], ["M9", 80.226, 139.648], ["M9", 80.226, 142.648], ["M9", 80.226, 145.648], ["M9", 80.226, 148.648], ["M9", 80.226, 151.648], ["M9", 90.226, 239.648], ["M9", 90.226, 242.648], ["M9", 90.226, 245.648], ["M9", 90.226, 248.648], ["M9", 90.226, 251.648], ["M9", 85.226, 239.648], ["M9", 85.226, 242.648], ["M9", 85.226, 245.648], ["M9", 85.226, 248.648], ["M9", 85.226, 251.648], ["M9", 80.226, 239.648], ["M9", 80.226, 242.648], ["M9", 80.226, 245.648], ["M9", 80.226, 248.648], ["M9", 80.226, 251.648], ["M9", 140.226, 89.648], ["M9", 140.226, 92.648], ["M9", 140.226, 95.648], ["M9", 140.226, 98.648], ["M9", 140.226, 101.648], ["M9", 135.226, 89.648], ["M9", 135.226, 92.648], ["M9", 135.226, 95.648], ["M9", 135.226, 98.648], ["M9", 135.226, 101.648], ["M9", 130.226, 89.648], ["M9", 130.226, 92.648], ["M9", 130.226, 95.648], ["M9", 130.226, 98.648], ["M9", 130.226, 101.648], ["M9", 140.226, 189.648], ["M9", 140.226, 192.648], ["M9", 140.226, 195.648], ["M9", 140.226, 198.648], ["M9", 140.226, 201.648], ["M9", 135.226, 189.648], ["M9", 135.226, 192.648], ["M9", 135.226, 195.648], ["M9", 135.226, 198.648], ["M9", 135.226, 201.648], ["M9", 130.226, 189.648], ["M9", 130.226, 192.648], ["M9", 130.226, 195.648], ["M9", 130.226, 198.648], ["M9", 130.226, 201.648], ["M9", 190.226, 39.648], ["M9", 190.226, 42.648], ["M9", 190.226, 45.648], ["M9", 190.226, 48.648], ["M9", 190.226, 51.648], ["M9", 185.226, 39.648], ["M9", 185.226, 42.648], ["M9", 185.226, 45.648], ["M9", 185.226, 48.648], ["M9", 185.226, 51.648], ["M9", 180.226, 39.648], ["M9", 180.226, 42.648], ["M9", 180.226, 45.648], ["M9", 180.226, 48.648], ["M9", 180.226, 51.648], ["M9", 190.226, 139.648], ["M9", 190.226, 142.648], ["M9", 190.226, 145.648], ["M9", 190.226, 148.648], ["M9", 190.226, 151.648], ["M9", 185.226, 139.648], ["M9", 185.226, 142.648], ["M9", 185.226, 145.648], ["M9", 185.226, 148.648], ["M9", 185.226, 151.648], ["M9", 180.226, 139.648], ["M9", 180.226, 142.648], ["M9", 180.226, 145.648], ["M9", 180.226, 148.648], ["M9", 180.226, 151.648], ["M9", 190.226, 239.648], ["M9", 190.226, 242.648], ["M9", 190.226, 245.648], ["M9", 190.226, 248.648], ["M9", 190.226, 251.648], ["M9", 185.226, 239.648], ["M9", 185.226, 242.648], ["M9", 185.226, 245.648], ["M9", 185.226, 248.648], ["M9", 185.226, 251.648], ["M9", 180.226, 239.648], ["M9", 180.226, 242.648], ["M9", 180.226, 245.648], ["M9", 180.226, 248.648], ["M9", 180.226, 251.648]]
 # end of bump feed points
 
 # clock domain crossings
