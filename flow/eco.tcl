@@ -34,11 +34,78 @@ proc misses {} {
   return [expr {$missed || [sta::worst_slack -max] < 0}]
 }
 
+# Clock sinks over the flow's slew target
+# The target is set at the slow corner, where the slew of a clock net is about 1.2 times its
+# slew at the typical corner that sign-off judges. A register placed far from the rest of its
+# net gets a buffer of its own beside the net's driver, so that the long branch to it has a
+# driver of its own and the rest of the net is short.
+proc slow_clock_sinks {} {
+  global block
+  set sinks {}
+  if {$::env(CLOCK_SINK_SLEW) eq ""} {
+    return $sinks
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $::env(CLOCK_SINK_SLEW)} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc buffer_clock_sinks {sinks} {
+  global block
+  set master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
+  set report [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt a]
+  puts $report "round [expr {$::round + 1}]: [llength $sinks] clock sinks over $::env(CLOCK_SINK_SLEW) ps"
+  foreach iterm $sinks {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] of [$iterm getName] has no driving cell"
+    }
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    # A Verilog module holds nets and instances in one name space, so the two names differ.
+    set name [regsub -all {\W+} [$iterm getName] _]
+    set buffer [odb::dbInst_create $block $master ${name}_branch_buffer]
+    set branch [odb::dbNet_create $block ${name}_branch]
+    $branch setSigType CLOCK
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%-60s %6.1f ps at the slow corner, buffered beside %s" [$iterm getName] $slew \
+      [$driver getName]]
+  }
+  close $report
+}
+
+close [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt w]
+
 # Rounds of repair and incremental routing
 # Cells that stood before a round are locked while the new and resized ones are legalized,
 # so that the routes of the rest stay where they are.
 set round 0
-while {[misses] && $round < $::env(ECO_ROUNDS)} {
+while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -48,6 +115,7 @@ while {[misses] && $round < $::env(ECO_ROUNDS)} {
   }
 
   global_route -start_incremental
+  buffer_clock_sinks [slow_clock_sinks]
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
