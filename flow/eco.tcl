@@ -37,8 +37,8 @@ proc misses {} {
 # Clock sinks over the flow's slew target
 # The target is set at the slow corner, where the slew of a clock net is about 1.2 times its
 # slew at the typical corner that sign-off judges. A register placed far from the rest of its
-# net gets a buffer of its own beside the net's driver, so that the long branch to it has a
-# driver of its own and the rest of the net is short.
+# net gets a buffer of its own beside it, which takes the long branch's slow edge at its input
+# and gives the register a sharp one.
 proc slow_clock_sinks {} {
   global block
   set sinks {}
@@ -66,7 +66,7 @@ proc buffer_clock_sinks {sinks} {
   global block
   set master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
   set report [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt a]
-  puts $report "round [expr {$::round + 1}]: [llength $sinks] clock sinks over $::env(CLOCK_SINK_SLEW) ps"
+  puts $report "round $::round: [llength $sinks] clock sinks over $::env(CLOCK_SINK_SLEW) ps"
   foreach iterm $sinks {
     set net [$iterm getNet]
     set driver ""
@@ -81,8 +81,8 @@ proc buffer_clock_sinks {sinks} {
     set slew [get_property [get_pins [$iterm getName]] slew_max]
     # A Verilog module holds nets and instances in one name space, so the two names differ.
     set name [regsub -all {\W+} [$iterm getName] _]
-    set buffer [odb::dbInst_create $block $master ${name}_branch_buffer]
-    set branch [odb::dbNet_create $block ${name}_branch]
+    set buffer [odb::dbInst_create $block $master ${name}_branch_buffer_$::round]
+    set branch [odb::dbNet_create $block ${name}_branch_$::round]
     $branch setSigType CLOCK
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -91,9 +91,9 @@ proc buffer_clock_sinks {sinks} {
     $iterm disconnect
     $iterm connect $branch
     [$buffer findITerm Y] connect $branch
-    $buffer setLocation {*}[$driver getLocation]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    puts $report [format "%-60s %6.1f ps at the slow corner, buffered beside %s" [$iterm getName] $slew \
+    puts $report [format "%-60s %6.1f ps at the slow corner, driven by %s" [$iterm getName] $slew \
       [$driver getName]]
   }
   close $report
@@ -116,9 +116,11 @@ while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROU
 
   global_route -start_incremental
   buffer_clock_sinks [slow_clock_sinks]
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {[misses]} {
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
 
   set locked {}
   dict for {name master} $masters {
@@ -141,8 +143,8 @@ while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROU
 }
 
 set summary [open $reports/eco_summary.rpt w]
-puts $summary [format "%-20s rounds %d, router violations %d" eco $round \
-  [expr {$round > 0 ? [drt::detailed_route_num_drvs] : 0}]]
+puts $summary [format "%-20s rounds %d, router violations %d, clock sinks over the target %d" eco $round \
+  [expr {$round > 0 ? [drt::detailed_route_num_drvs] : 0}] [llength [slow_clock_sinks]]]
 close $summary
 
 write_db $::env(BUILD_DIR)/eco.odb
