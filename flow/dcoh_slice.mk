@@ -12,9 +12,10 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORE_UTILIZATION = 53
 export CORE_UTILIZATION_TOLERANCE = 2.5
 # Repair, hold buffers and the clock tree grew the cell area by 14.9% from placement to
-# the routed slice (run r11), so the outline allows for 14%.
+# the routed slice in run r11, 14.1% in r16 and 18.5% in a layout of the five-slot RTL
+# (routed at 55.7%), so the outline allows for 17%.
 export TREE_GROWTH_MARGIN = 3
-export REPAIR_GROWTH_MARGIN = 11
+export REPAIR_GROWTH_MARGIN = 14
 export DIE_SNAP_Y = 0.032 0.128
 export CORE_MARGIN = 0.540
 export PLACE_SITE = asap7sc7p5t
