@@ -25,16 +25,24 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_p
 # M6 straps alternate VDD and VSS at an even spacing, with a VDD strap on the block's
 # horizontal centre line, so the set maps onto itself with every strap on its own net when
 # the block is mirrored about the x axis. The top's M7 stripes then cross the same straps
-# in both orientations.
+# in both orientations. The set ends as far above the centre line as below it: each net's
+# straps are counted, since the core's top edge, which lies on a row, may leave room for one
+# more strap above than below.
 set m6_width 0.288
 set m6_pitch $::env(PDN_M6_PITCH)
 set m6_half [expr {$m6_pitch / 2.0}]
 set centre [expr {$die_height / 2.0}]
 set m6_steps [expr {int(floor(($centre - $core_bottom - 1.0) / $m6_half))}]
 set m6_first [expr {$centre - $m6_steps * $m6_half}]
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_half - $m6_width}] \
-  -pitch $m6_pitch -offset [expr {$m6_first - $core_bottom}] \
-  -starts_with [expr {$m6_steps % 2 ? "GROUND" : "POWER"}]
+# Strap j, from 0 to 2 * m6_steps, lies at m6_first + j * m6_half and is VDD when j and
+# m6_steps are both even or both odd.
+set vdd_first [expr {$m6_steps % 2}]
+set vdd_count [expr {$m6_steps % 2 ? $m6_steps : $m6_steps + 1}]
+set vss_count [expr {2 * $m6_steps + 1 - $vdd_count}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -nets VDD \
+  -offset [expr {$m6_first + $vdd_first * $m6_half - $core_bottom}] -number_of_straps $vdd_count
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -nets VSS \
+  -offset [expr {$m6_first + (1 - $vdd_first) * $m6_half - $core_bottom}] -number_of_straps $vss_count
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
