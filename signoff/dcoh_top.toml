@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 37.726, 39.648], ["M9", 37.726, 42.648], ["M9", 37.726, 45.648], ["M9", 37.726, 48.648], ["M9", 37.726, 51.648], ["M9", 32.726, 39.648], ["M9", 32.726, 42.648], ["M9", 32.726, 45.648], ["M9", 32.726, 48.648], ["M9", 32.726, 51.648], ["M9", 27.726, 39.648], ["M9", 27.726, 42.648], ["M9", 27.726, 45.648], ["M9", 27.726, 48.648], ["M9", 27.726, 51.648], ["M9", 37.726, 139.648], ["M9", 37.726, 142.648], ["M9", 37.726, 145.648], ["M9", 37.726, 148.648], ["M9", 37.726, 151.648], ["M9", 32.726, 139.648], ["M9", 32.726, 142.648], ["M9", 32.726, 145.648], ["M9", 32.726, 148.648], ["M9", 32.726, 151.648], ["M9", 27.726, 139.648], ["M9", 27.726, 142.648], ["M9", 27.726, 145.648], ["M9", 27.726, 148.648], ["M9", 27.726, 151.648], ["M9", 37.726, 239.648], ["M9", 37.726, 242.648], ["M9", 37.726, 245.648], ["M9", 37.726, 248.648], ["M9", 37.726, 251.648], ["M9", 32.726, 239.648], ["M9", 32.726, 242.648], ["M9", 32.726, 245.648], ["M9", 32.726, 248.648], ["M9", 32.726, 251.648], ["M9", 27.726, 239.648], ["M9", 27.726, 242.648], ["M9", 27.726, 245.648], ["M9", 27.726, 248.648], ["M9", 27.726, 251.648], ["M9", 87.726, 89.648], ["M9", 87.726, 92.648], ["M9", 87.726, 95.648], ["M9", 87.726, 98.648], ["M9", 87.726, 101.648], ["M9", 82.726, 89.648], ["M9", 82.726, 92.648], ["M9", 82.726, 95.648], ["M9", 82.726, 98.648], ["M9", 82.726, 101.648], ["M9", 77.726, 89.648], ["M9", 77.726, 92.648], ["M9", 77.726, 95.648], ["M9", 77.726, 98.648], ["M9", 77.726, 101.648], ["M9", 87.726, 189.648], ["M9", 87.726, 192.648], ["M9", 87.726, 195.648], ["M9", 87.726, 198.648], ["M9", 87.726, 201.648], ["M9", 82.726, 189.648], ["M9", 82.726, 192.648], ["M9", 82.726, 195.648], ["M9", 82.726, 198.648], ["M9", 82.726, 201.648], ["M9", 77.726, 189.648], ["M9", 77.726, 192.648], ["M9", 77.726, 195.648], ["M9", 77.726, 198.648], ["M9", 77.726, 201.648], ["M9", 137.726, 39.648], ["M9", 137.726, 42.648], ["M9", 137.726, 45.648], ["M9", 137.726, 48.648], ["M9", 137.726, 51.648], ["M9", 132.726, 39.648], ["M9", 132.726, 42.648], ["M9", 132.726, 45.648], ["M9", 132.726, 48.648], ["M9", 132.726, 51.648], ["M9", 127.726, 39.648], ["M9", 127.726, 42.648], ["M9", 127.726, 45.648], ["M9", 127.726, 48.648], ["M9", 127.726, 51.648], ["M9", 137.726, 139.648], ["M9", 137.726, 142.648], ["M9", 137.726, 145.648], ["M9", 137.726, 148.648], ["M9", 137.726, 151.648], ["M9", 132.726, 139.648], ["M9", 132.726, 142.648], ["M9", 132.726, 145.648], ["M9", 132.726, 148.648], ["M9", 132.726, 151.648], ["M9", 127.726, 139.648], ["M9", 127.726, 142.648], ["M9", 127.726, 145.648], ["M9", 127.726, 148.648], ["M9", 127.726, 151.648], ["M9", 137.726, 239.648], ["M9", 137.726, 242.648], ["M9", 137.726, 245.648], ["M9", 137.726, 248.648], ["M9", 137.726, 251.648], ["M9", 132.726, 239.648], ["M9", 132.726, 242.648], ["M9", 132.726, 245.648], ["M9", 132.726, 248.648], ["M9", 132.726, 251.648], ["M9", 127.726, 239.648], ["M9", 127.726, 242.648], ["M9", 127.726, 245.648], ["M9", 127.726, 248.648], ["M9", 127.726, 251.648], ["M9", 187.726, 89.648], ["M9", 187.726, 92.648], ["M9", 187.726, 95.648], ["M9", 187.726, 98.648], ["M9", 187.726, 101.648], ["M9", 182.726, 89.648], ["M9", 182.726, 92.648], ["M9", 182.726, 95.648], ["M9", 182.726, 98.648], ["M9", 182.726, 101.648], ["M9", 177.726, 89.648], ["M9", 177.726, 92.648], ["M9", 177.726, 95.648], ["M9", 177.726, 98.648], ["M9", 177.726, 101.648], ["M9", 187.726, 189.648], ["M9", 187.726, 192.648], ["M9", 187.726, 195.648], ["M9", 187.726, 198.648], ["M9", 187.726, 201.648], ["M9", 182.726, 189.648], ["M9", 182.726, 192.648], ["M9", 182.726, 195.648], ["M9", 182.726, 198.648], ["M9", 182.726, 201.648], ["M9", 177.726, 189.648], ["M9", 177.726, 192.648], ["M9", 177.726, 195.648], ["M9", 177.726, 198.648], ["M9", 177.726, 201.648]]
-sources.VSS = [["M9", 40.226, 89.648], ["M9", 40.226, 92.648], ["M9", 40.226, 95.648], ["M9", 40.226, 98.648], ["M9", 40.226, 101.648], ["M9", 35.226, 89.648], ["M9", 35.226, 92.648], ["M9", 35.226, 95.648], ["M9", 35.226, 98.648], ["M9", 35.226, 101.648], ["M9", 30.226, 89.648], ["M9", 30.226, 92.648], ["M9", 30.226, 95.648], ["M9", 30.226, 98.648], ["M9", 30.226, 101.648], ["M9", 40.226, 189.648], ["M9", 40.226, 192.648], ["M9", 40.226, 195.648], ["M9", 40.226, 198.648], ["M9", 40.226, 201.648], ["M9", 35.226, 189.648], ["M9", 35.226, 192.648], ["M9", 35.226, 195.648], ["M9", 35.226, 198.648], ["M9", 35.226, 201.648], ["M9", 30.226, 189.648], ["M9", 30.226, 192.648], ["M9", 30.226, 195.648], ["M9", 30.226, 198.648], ["M9", 30.226, 201.648], ["M9", 90.226, 39.648], ["M9", 90.226, 42.648], ["M9", 90.226, 45.648], ["M9", 90.226, 48.648], ["M9", 90.226, 51.648], ["M9", 85.226, 39.648], ["M9", 85.226, 42.648], ["M9", 85.226, 45.648], ["M9", 85.226, 48.648], ["M9", 85.226, 51.648], ["M9", 80.226, 39.648], ["M9", 80.226, 42.648], ["M9", 80.226, 45.648], ["M9", 80.226, 48.648], ["M9", 80.226, 51.648], ["M9", 90.226, 139.648], ["M9", 90.226, 142.648], ["M9", 90.226, 145.648], ["M9", 90.226, 148.648], ["M9", 90.226, 151.648], ["M9", 85.226, 139.648], ["M9", 85.226, 142.648], ["M9", 85.226, 145.648], ["M9", 85.226, 148.648], ["M9", 85.226, 151.648], ["M9", 80.226, 139.648], ["M9", 80.226, 142.648], ["M9", 80.226, 145.648], ["M9", 80.226, 148.648], ["M9", 80.226, 151.648], ["M9", 90.226, 239.648], ["M9", 90.226, 242.648], ["M9", 90.226, 245.648], ["M9", 90.226, 248.648], ["M9", 90.226, 251.648], ["M9", 85.226, 239.648], ["M9", 85.226, 242.648], ["M9", 85.226, 245.648], ["M9", 85.226, 248.648], ["M9", 85.226, 251.648], ["M9", 80.226, 239.648], ["M9", 80.226, 242.648], ["M9", 80.226, 245.648], ["M9", 80.226, 248.648], ["M9", 80.226, 251.648], ["M9", 140.226, 89.648], ["M9", 140.226, 92.648], ["M9", 140.226, 95.648], ["M9", 140.226, 98.648], ["M9", 140.226, 101.648], ["M9", 135.226, 89.648], ["M9", 135.226, 92.648], ["M9", 135.226, 95.648], ["M9", 135.226, 98.648], ["M9", 135.226, 101.648], ["M9", 130.226, 89.648], ["M9", 130.226, 92.648], ["M9", 130.226, 95.648], ["M9", 130.226, 98.648], ["M9", 130.226, 101.648], ["M9", 140.226, 189.648], ["M9", 140.226, 192.648], ["M9", 140.226, 195.648], ["M9", 140.226, 198.648], ["M9", 140.226, 201.648], ["M9", 135.226, 189.648], ["M9", 135.226, 192.648], ["M9", 135.226, 195.648], ["M9", 135.226, 198.648], ["M9", 135.226, 201.648], ["M9", 130.226, 189.648], ["M9", 130.226, 192.648], ["M9", 130.226, 195.648], ["M9", 130.226, 198.648], ["M9", 130.226, 201.648], ["M9", 190.226, 39.648], ["M9", 190.226, 42.648], ["M9", 190.226, 45.648], ["M9", 190.226, 48.648], ["M9", 190.226, 51.648], ["M9", 185.226, 39.648], ["M9", 185.226, 42.648], ["M9", 185.226, 45.648], ["M9", 185.226, 48.648], ["M9", 185.226, 51.648], ["M9", 180.226, 39.648], ["M9", 180.226, 42.648], ["M9", 180.226, 45.648], ["M9", 180.226, 48.648], ["M9", 180.226, 51.648], ["M9", 190.226, 139.648], ["M9", 190.226, 142.648], ["M9", 190.226, 145.648], ["M9", 190.226, 148.648], ["M9", 190.226, 151.648], ["M9", 185.226, 139.648], ["M9", 185.226, 142.648], ["M9", 185.226, 145.648], ["M9", 185.226, 148.648], ["M9", 185.226, 151.648], ["M9", 180.226, 139.648], ["M9", 180.226, 142.648], ["M9", 180.226, 145.648], ["M9", 180.226, 148.648], ["M9", 180.226, 151.648], ["M9", 190.226, 239.648], ["M9", 190.226, 242.648], ["M9", 190.226, 245.648], ["M9", 190.226, 248.648], ["M9", 190.226, 251.648], ["M9", 185.226, 239.648], ["M9", 185.226, 242.648], ["M9", 185.226, 245.648], ["M9", 185.226, 248.648], ["M9", 185.226, 251.648], ["M9", 180.226, 239.648], ["M9", 180.226, 242.648], ["M9", 180.226, 245.648], ["M9", 180.226, 248.648], ["M9", 180.226, 251.648]]
+sources.VDD = [["M9", 38.558, 40.256], ["M9", 38.558, 43.256], ["M9", 38.558, 46.256], ["M9", 38.558, 49.256], ["M9", 38.558, 52.256], ["M9", 33.558, 40.256], ["M9", 33.558, 43.256], ["M9", 33.558, 46.256], ["M9", 33.558, 49.256], ["M9", 33.558, 52.256], ["M9", 28.558, 40.256], ["M9", 28.558, 43.256], ["M9", 28.558, 46.256], ["M9", 28.558, 49.256], ["M9", 28.558, 52.256], ["M9", 38.558, 140.256], ["M9", 38.558, 143.256], ["M9", 38.558, 146.256], ["M9", 38.558, 149.256], ["M9", 38.558, 152.256], ["M9", 33.558, 140.256], ["M9", 33.558, 143.256], ["M9", 33.558, 146.256], ["M9", 33.558, 149.256], ["M9", 33.558, 152.256], ["M9", 28.558, 140.256], ["M9", 28.558, 143.256], ["M9", 28.558, 146.256], ["M9", 28.558, 149.256], ["M9", 28.558, 152.256], ["M9", 38.558, 240.256], ["M9", 38.558, 243.256], ["M9", 38.558, 246.256], ["M9", 38.558, 249.256], ["M9", 38.558, 252.256], ["M9", 33.558, 240.256], ["M9", 33.558, 243.256], ["M9", 33.558, 246.256], ["M9", 33.558, 249.256], ["M9", 33.558, 252.256], ["M9", 28.558, 240.256], ["M9", 28.558, 243.256], ["M9", 28.558, 246.256], ["M9", 28.558, 249.256], ["M9", 28.558, 252.256], ["M9", 88.558, 90.256], ["M9", 88.558, 93.256], ["M9", 88.558, 96.256], ["M9", 88.558, 99.256], ["M9", 88.558, 102.256], ["M9", 83.558, 90.256], ["M9", 83.558, 93.256], ["M9", 83.558, 96.256], ["M9", 83.558, 99.256], ["M9", 83.558, 102.256], ["M9", 78.558, 90.256], ["M9", 78.558, 93.256], ["M9", 78.558, 96.256], ["M9", 78.558, 99.256], ["M9", 78.558, 102.256], ["M9", 88.558, 190.256], ["M9", 88.558, 193.256], ["M9", 88.558, 196.256], ["M9", 88.558, 199.256], ["M9", 88.558, 202.256], ["M9", 83.558, 190.256], ["M9", 83.558, 193.256], ["M9", 83.558, 196.256], ["M9", 83.558, 199.256], ["M9", 83.558, 202.256], ["M9", 78.558, 190.256], ["M9", 78.558, 193.256], ["M9", 78.558, 196.256], ["M9", 78.558, 199.256], ["M9", 78.558, 202.256], ["M9", 138.558, 40.256], ["M9", 138.558, 43.256], ["M9", 138.558, 46.256], ["M9", 138.558, 49.256], ["M9", 138.558, 52.256], ["M9", 133.558, 40.256], ["M9", 133.558, 43.256], ["M9", 133.558, 46.256], ["M9", 133.558, 49.256], ["M9", 133.558, 52.256], ["M9", 128.558, 40.256], ["M9", 128.558, 43.256], ["M9", 128.558, 46.256], ["M9", 128.558, 49.256], ["M9", 128.558, 52.256], ["M9", 138.558, 140.256], ["M9", 138.558, 143.256], ["M9", 138.558, 146.256], ["M9", 138.558, 149.256], ["M9", 138.558, 152.256], ["M9", 133.558, 140.256], ["M9", 133.558, 143.256], ["M9", 133.558, 146.256], ["M9", 133.558, 149.256], ["M9", 133.558, 152.256], ["M9", 128.558, 140.256], ["M9", 128.558, 143.256], ["M9", 128.558, 146.256], ["M9", 128.558, 149.256], ["M9", 128.558, 152.256], ["M9", 138.558, 240.256], ["M9", 138.558, 243.256], ["M9", 138.558, 246.256], ["M9", 138.558, 249.256], ["M9", 138.558, 252.256], ["M9", 133.558, 240.256], ["M9", 133.558, 243.256], ["M9", 133.558, 246.256], ["M9", 133.558, 249.256], ["M9", 133.558, 252.256], ["M9", 128.558, 240.256], ["M9", 128.558, 243.256], ["M9", 128.558, 246.256], ["M9", 128.558, 249.256], ["M9", 128.558, 252.256], ["M9", 188.558, 90.256], ["M9", 188.558, 93.256], ["M9", 188.558, 96.256], ["M9", 188.558, 99.256], ["M9", 188.558, 102.256], ["M9", 183.558, 90.256], ["M9", 183.558, 93.256], ["M9", 183.558, 96.256], ["M9", 183.558, 99.256], ["M9", 183.558, 102.256], ["M9", 178.558, 90.256], ["M9", 178.558, 93.256], ["M9", 178.558, 96.256], ["M9", 178.558, 99.256], ["M9", 178.558, 102.256], ["M9", 188.558, 190.256], ["M9", 188.558, 193.256], ["M9", 188.558, 196.256], ["M9", 188.558, 199.256], ["M9", 188.558, 202.256], ["M9", 183.558, 190.256], ["M9", 183.558, 193.256], ["M9", 183.558, 196.256], ["M9", 183.558, 199.256], ["M9", 183.558, 202.256], ["M9", 178.558, 190.256], ["M9", 178.558, 193.256], ["M9", 178.558, 196.256], ["M9", 178.558, 199.256], ["M9", 178.558, 202.256]]
+sources.VSS = [["M9", 41.058, 90.256], ["M9", 41.058, 93.256], ["M9", 41.058, 96.256], ["M9", 41.058, 99.256], ["M9", 41.058, 102.256], ["M9", 36.058, 90.256], ["M9", 36.058, 93.256], ["M9", 36.058, 96.256], ["M9", 36.058, 99.256], ["M9", 36.058, 102.256], ["M9", 31.058, 90.256], ["M9", 31.058, 93.256], ["M9", 31.058, 96.256], ["M9", 31.058, 99.256], ["M9", 31.058, 102.256], ["M9", 41.058, 190.256], ["M9", 41.058, 193.256], ["M9", 41.058, 196.256], ["M9", 41.058, 199.256], ["M9", 41.058, 202.256], ["M9", 36.058, 190.256], ["M9", 36.058, 193.256], ["M9", 36.058, 196.256], ["M9", 36.058, 199.256], ["M9", 36.058, 202.256], ["M9", 31.058, 190.256], ["M9", 31.058, 193.256], ["M9", 31.058, 196.256], ["M9", 31.058, 199.256], ["M9", 31.058, 202.256], ["M9", 91.058, 40.256], ["M9", 91.058, 43.256], ["M9", 91.058, 46.256], ["M9", 91.058, 49.256], ["M9", 91.058, 52.256], ["M9", 86.058, 40.256], ["M9", 86.058, 43.256], ["M9", 86.058, 46.256], ["M9", 86.058, 49.256], ["M9", 86.058, 52.256], ["M9", 81.058, 40.256], ["M9", 81.058, 43.256], ["M9", 81.058, 46.256], ["M9", 81.058, 49.256], ["M9", 81.058, 52.256], ["M9", 91.058, 140.256], ["M9", 91.058, 143.256], ["M9", 91.058, 146.256], ["M9", 91.058, 149.256], ["M9", 91.058, 152.256], ["M9", 86.058, 140.256], ["M9", 86.058, 143.256], ["M9", 86.058, 146.256], ["M9", 86.058, 149.256], ["M9", 86.058, 152.256], ["M9", 81.058, 140.256], ["M9", 81.058, 143.256], ["M9", 81.058, 146.256], ["M9", 81.058, 149.256], ["M9", 81.058, 152.256], ["M9", 91.058, 240.256], ["M9", 91.058, 243.256], ["M9", 91.058, 246.256], ["M9", 91.058, 249.256], ["M9", 91.058, 252.256], ["M9", 86.058, 240.256], ["M9", 86.058, 243.256], ["M9", 86.058, 246.256], ["M9", 86.058, 249.256], ["M9", 86.058, 252.256], ["M9", 81.058, 240.256], ["M9", 81.058, 243.256], ["M9", 81.058, 246.256], ["M9", 81.058, 249.256], ["M9", 81.058, 252.256], ["M9", 141.058, 90.256], ["M9", 141.058, 93.256], ["M9", 141.058, 96.256], ["M9", 141.058, 99.256], ["M9", 141.058, 102.256], ["M9", 136.058, 90.256], ["M9", 136.058, 93.256], ["M9", 136.058, 96.256], ["M9", 136.058, 99.256], ["M9", 136.058, 102.256], ["M9", 131.058, 90.256], ["M9", 131.058, 93.256], ["M9", 131.058, 96.256], ["M9", 131.058, 99.256], ["M9", 131.058, 102.256], ["M9", 141.058, 190.256], ["M9", 141.058, 193.256], ["M9", 141.058, 196.256], ["M9", 141.058, 199.256], ["M9", 141.058, 202.256], ["M9", 136.058, 190.256], ["M9", 136.058, 193.256], ["M9", 136.058, 196.256], ["M9", 136.058, 199.256], ["M9", 136.058, 202.256], ["M9", 131.058, 190.256], ["M9", 131.058, 193.256], ["M9", 131.058, 196.256], ["M9", 131.058, 199.256], ["M9", 131.058, 202.256], ["M9", 191.058, 40.256], ["M9", 191.058, 43.256], ["M9", 191.058, 46.256], ["M9", 191.058, 49.256], ["M9", 191.058, 52.256], ["M9", 186.058, 40.256], ["M9", 186.058, 43.256], ["M9", 186.058, 46.256], ["M9", 186.058, 49.256], ["M9", 186.058, 52.256], ["M9", 181.058, 40.256], ["M9", 181.058, 43.256], ["M9", 181.058, 46.256], ["M9", 181.058, 49.256], ["M9", 181.058, 52.256], ["M9", 191.058, 140.256], ["M9", 191.058, 143.256], ["M9", 191.058, 146.256], ["M9", 191.058, 149.256], ["M9", 191.058, 152.256], ["M9", 186.058, 140.256], ["M9", 186.058, 143.256], ["M9", 186.058, 146.256], ["M9", 186.058, 149.256], ["M9", 186.058, 152.256], ["M9", 181.058, 140.256], ["M9", 181.058, 143.256], ["M9", 181.058, 146.256], ["M9", 181.058, 149.256], ["M9", 181.058, 152.256], ["M9", 191.058, 240.256], ["M9", 191.058, 243.256], ["M9", 191.058, 246.256], ["M9", 191.058, 249.256], ["M9", 191.058, 252.256], ["M9", 186.058, 240.256], ["M9", 186.058, 243.256], ["M9", 186.058, 246.256], ["M9", 186.058, 249.256], ["M9", 186.058, 252.256], ["M9", 181.058, 240.256], ["M9", 181.058, 243.256], ["M9", 181.058, 246.256], ["M9", 181.058, 249.256], ["M9", 181.058, 252.256]]
 # end of bump feed points
 
 # clock domain crossings
