@@ -243,14 +243,19 @@ die, with a 0.54 um margin, snapped            100.896 um square
 The floorplan script repeats this calculation on the synthesized netlist, so the outline
 follows the real count. The 10% allowed at first for the clock tree and repair proved short:
 from the scan netlist to the routed layout the slice's cell area grew by 14.9% and the spine's
-by 25%, mostly hold buffers in front of scan inputs (run r11). The settings now allow 14% and
+by 25%, mostly hold buffers in front of scan inputs (run r11). The settings then allowed 14% and
 22%, which made the slice 103.2 um square, placed at 51.5% and routed at 54.0%, and the top
 217.632 x 290.080 um (runs r12 and r13). With the request queue's netlist of commit a6b2f1d
-the slice is 103.328 um square, placed at 52% and routed at 54.3%, and the top 217.952 x
-290.208 um (run r16). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
+the slice was 103.328 um square, placed at 52% and routed at 54.3%, and the top 217.952 x
+290.208 um (run r16). A layout of the five-slot ownership buffer's netlist grew by 18.5% and
+routed at 55.7%, over the tolerance, so the slice's allowance is now 17%, between the
+measured 14.1% and 18.5%: the slice is 104.224 um square, routed at 53.9%, and the top
+219.616 x 292.512 um (run r17). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
 kit's M6 tracks have a pitch of 0.064 um and an offset of 0.016 um, so on such a side they map
 onto themselves when the slice is mirrored about the x axis, and the horizontal centre line
-falls on a track.
+falls on a track. The grid script gives each net's M6 straps with their count, from the first
+strap below the centre line to its mirror image, so the straps map onto themselves too
+whatever room the core's top row leaves above the last one.
 
 Slice placement
 ~~~~~~~~~~~~~~~
