@@ -79,8 +79,10 @@ if {$queue_x + $queue_width > $core_right - $halo_x} {
 }
 # The macro's supply bars are joined only by the core's M5 strap pairs that cross it, and the
 # grid cuts a strap that runs in the macro's halo. The macro moves west until two pairs lie
-# inside it, 0.5 um from its edges. The pairs are placed as the grid script places them: a
-# VDD strap on the first M5 track 1 um inside the core, its VSS strap 0.192 um east, every
+# inside it, 1 um from its west edge, where the router reaches its pins on M4 from M5, and
+# 0.5 um from its east edge. With 0.6 um at the pin edge, 313 spacing and short markers were
+# left there after routing. The pairs are placed as the grid script places them: a VDD strap
+# on the first M5 track 1 um inside the core, its VSS strap 0.192 um east, every
 # PDN_M5_PITCH.
 set m5_first [expr {0.012 + ceil(($core_left + 1.0 - 0.012) / 0.048) * 0.048}]
 set m5_pitch $::env(PDN_M5_PITCH)
@@ -88,8 +90,8 @@ set pair_west -0.060
 set pair_east 0.252
 set last_pair [expr {int(floor(($queue_x + $queue_width - 0.5 - $pair_east - $m5_first) / $m5_pitch))}]
 set pair_x [expr {$m5_first + ($last_pair - 1) * $m5_pitch}]
-if {$pair_x + $pair_west < $queue_x + 0.5} {
-  set queue_x [expr {$core_left + floor(($pair_x + $pair_west - 0.5 - $core_left) / 0.054) * 0.054}]
+if {$pair_x + $pair_west < $queue_x + 1.0} {
+  set queue_x [expr {$core_left + floor(($pair_x + $pair_west - 1.0 - $core_left) / 0.054) * 0.054}]
 }
 puts [format "queue SRAM at x %.3f um, M5 pairs at %.3f and %.3f um inside it" $queue_x $pair_x \
   [expr {$pair_x + $m5_pitch}]]
