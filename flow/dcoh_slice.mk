@@ -71,9 +71,9 @@ export ROUTE_SLACK_LIMIT = 60
 export ROUTE_RETRIES = 2
 export ROUTE_RETRY_REACH = 3.0
 export ECO_ROUNDS = 2
-# Register clock pins over 66 ps at the slow corner, about 55 ps at the typical corner where
+# Register clock pins over 70 ps at the slow corner, about 58 ps at the typical corner where
 # sign-off allows 60, get a buffer of their own in the ECO stage
-export CLOCK_SINK_SLEW = 66
+export CLOCK_SINK_SLEW = 70
 export CLOCK_SINK_BUFFER = BUFx4_ASAP7_75t_R
 
 # Fill

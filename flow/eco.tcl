@@ -38,27 +38,37 @@ proc misses {} {
 # The target is set at the slow corner, where the slew of a clock net is about 1.2 times its
 # slew at the typical corner that sign-off judges. A register placed far from the rest of its
 # net gets a buffer of its own beside it, which takes the long branch's slow edge at its input
-# and gives the register a sharp one.
+# and gives the register a sharp one. That serves a net with one or two such registers. A net
+# with more is slow as a whole, and a buffer at each register slowed the others further
+# (the snoop slots' nets, in a trial at a target of 66 ps): such a net is reported and left.
 proc slow_clock_sinks {} {
   global block
   set sinks {}
   if {$::env(CLOCK_SINK_SLEW) eq ""} {
     return $sinks
   }
+  set report [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt a]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
+    set slow {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
         continue
       }
       set pin [get_pins [$iterm getName]]
       if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $::env(CLOCK_SINK_SLEW)} {
-        lappend sinks $iterm
+        lappend slow $iterm
       }
     }
+    if {[llength $slow] > 2} {
+      puts $report "[$net getName]: [llength $slow] registers over $::env(CLOCK_SINK_SLEW) ps, left to sign-off"
+    } else {
+      lappend sinks {*}$slow
+    }
   }
+  close $report
   return $sinks
 }
 
