@@ -81,10 +81,11 @@ export ROUTE_SLACK_LIMIT = 60
 export ROUTE_RETRIES = 2
 export ROUTE_RETRY_REACH = 3.0
 export ECO_ROUNDS = 2
-# Register clock pins over 70 ps at the slow corner, about 58 ps at the typical corner where
-# sign-off allows 60, get a buffer of their own in the ECO stage
-export CLOCK_SINK_SLEW = 70
-export CLOCK_SINK_BUFFER = BUFx4_ASAP7_75t_R
+# Register clock pins over 62 ps at the slow corner get a buffer in the ECO stage. Sign-off
+# allows 60 ps at the typical corner, where a net driven through a long wire reads only about
+# 10% less than at the slow one (67.7 against 61.3 ps on a snoop slot's register).
+export CLOCK_SINK_SLEW = 62
+export CLOCK_SINK_BUFFER = BUFx8_ASAP7_75t_R
 
 # Fill
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

@@ -34,20 +34,19 @@ proc misses {} {
   return [expr {$missed || [sta::worst_slack -max] < 0}]
 }
 
-# Clock sinks over the flow's slew target
-# The target is set at the slow corner, where the slew of a clock net is about 1.2 times its
-# slew at the typical corner that sign-off judges. A register placed far from the rest of its
-# net gets a buffer of its own beside it, which takes the long branch's slow edge at its input
-# and gives the register a sharp one. That serves a net with one or two such registers. A net
-# with more is slow as a whole, and a buffer at each register slowed the others further
-# (the snoop slots' nets, in a trial at a target of 66 ps): such a net is reported and left.
-proc slow_clock_sinks {} {
+# Clock nets over the flow's slew target
+# The target is a register clock pin's slew at the slow corner. A register placed far from
+# the rest of its net gets a buffer of its own beside it, which takes the long branch's slow
+# edge at its input and gives the register a sharp one. A net with more than two registers
+# over the target is slow as a whole: a buffer beside each register slowed the others (the
+# snoop slots' nets, in a trial). Its registers are split at their middle row into a north
+# and a south half, and each half gets a buffer at its centre, driven from the net.
+proc slow_clock_nets {} {
   global block
-  set sinks {}
+  set nets {}
   if {$::env(CLOCK_SINK_SLEW) eq ""} {
-    return $sinks
+    return $nets
   }
-  set report [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt a]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -59,52 +58,92 @@ proc slow_clock_sinks {} {
       }
       set pin [get_pins [$iterm getName]]
       if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $::env(CLOCK_SINK_SLEW)} {
-        lappend slow $iterm
+        lappend slow [list $iterm [get_property $pin slew_max]]
       }
     }
-    if {[llength $slow] > 2} {
-      puts $report "[$net getName]: [llength $slow] registers over $::env(CLOCK_SINK_SLEW) ps, left to sign-off"
-    } else {
-      lappend sinks {*}$slow
+    if {[llength $slow] > 0} {
+      lappend nets [list $net $slow]
     }
   }
-  close $report
-  return $sinks
+  return $nets
 }
 
-proc buffer_clock_sinks {sinks} {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock net [$net getName] has no driving cell"
+}
+
+# A buffer at (x, y) that drives the given input pins from the net
+proc branch_buffer {net iterms name x y report} {
   global block
   set master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
+  set buffer [odb::dbInst_create $block $master ${name}_branch_buffer_$::round]
+  set branch [odb::dbNet_create $block ${name}_branch_$::round]
+  if {$buffer eq "NULL" || $branch eq "NULL"} {
+    error "the name ${name}_branch_$::round is taken"
+  }
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "  %s drives %d pins from %s" [$buffer getName] [llength $iterms] [$net getName]]
+}
+
+proc buffer_clock_nets {nets} {
+  global block
   set report [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt a]
-  puts $report "round $::round: [llength $sinks] clock sinks over $::env(CLOCK_SINK_SLEW) ps"
-  foreach iterm $sinks {
-    set net [$iterm getNet]
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
+  puts $report "round $::round: [llength $nets] clock nets with registers over $::env(CLOCK_SINK_SLEW) ps"
+  foreach entry $nets {
+    lassign $entry net slow
+    set driver [net_driver $net]
+    foreach item $slow {
+      puts $report [format "  %-58s %6.1f ps at the slow corner, driven by %s" [[lindex $item 0] getName] \
+        [lindex $item 1] [$driver getName]]
     }
-    if {$driver eq ""} {
-      error "clock net [$net getName] of [$iterm getName] has no driving cell"
-    }
-    set slew [get_property [get_pins [$iterm getName]] slew_max]
-    # A Verilog module holds nets and instances in one name space, so the two names differ.
-    set name [regsub -all {\W+} [$iterm getName] _]
-    set buffer [odb::dbInst_create $block $master ${name}_branch_buffer_$::round]
-    set branch [odb::dbNet_create $block ${name}_branch_$::round]
-    $branch setSigType CLOCK
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $branch
-    [$buffer findITerm Y] connect $branch
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%-60s %6.1f ps at the slow corner, driven by %s" [$iterm getName] $slew \
-      [$driver getName]]
+    if {[llength $slow] <= 2} {
+      foreach item $slow {
+        set iterm [lindex $item 0]
+        lassign [[$iterm getInst] getLocation] x y
+        branch_buffer $net [list $iterm] [regsub -all {\W+} [$iterm getName] _] $x $y $report
+      }
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set sinks [lsort -integer -index 2 $sinks]
+    set middle [expr {[llength $sinks] / 2}]
+    set halves [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]]
+    foreach half $halves side {south north} {
+      set sum_x 0
+      set sum_y 0
+      set iterms {}
+      foreach sink $half {
+        lassign $sink iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend iterms $iterm
+      }
+      set count [llength $half]
+      branch_buffer $net $iterms [regsub -all {\W+} "[$net getName]_$side" _] \
+        [expr {$sum_x / double($count)}] [expr {$sum_y / double($count)}] $report
+    }
   }
   close $report
 }
@@ -115,7 +154,7 @@ close [open $::env(BUILD_DIR)/reports/eco_clock_sinks.rpt w]
 # Cells that stood before a round are locked while the new and resized ones are legalized,
 # so that the routes of the rest stay where they are.
 set round 0
-while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROUNDS)} {
+while {([misses] || [llength [slow_clock_nets]] > 0) && $round < $::env(ECO_ROUNDS)} {
   incr round
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -125,7 +164,7 @@ while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROU
   }
 
   global_route -start_incremental
-  buffer_clock_sinks [slow_clock_sinks]
+  buffer_clock_nets [slow_clock_nets]
   if {[misses]} {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -153,8 +192,8 @@ while {([misses] || [llength [slow_clock_sinks]] > 0) && $round < $::env(ECO_ROU
 }
 
 set summary [open $reports/eco_summary.rpt w]
-puts $summary [format "%-20s rounds %d, router violations %d, clock sinks over the target %d" eco $round \
-  [expr {$round > 0 ? [drt::detailed_route_num_drvs] : 0}] [llength [slow_clock_sinks]]]
+puts $summary [format "%-20s rounds %d, router violations %d, clock nets over the target %d" eco $round \
+  [expr {$round > 0 ? [drt::detailed_route_num_drvs] : 0}] [llength [slow_clock_nets]]]
 close $summary
 
 write_db $::env(BUILD_DIR)/eco.odb
