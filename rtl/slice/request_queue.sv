@@ -43,14 +43,13 @@ module request_queue #(
   logic [SLOTS-1:0]                   slot_free;
   logic [SLOTS-1:0]                   slot_answer;
   logic [SLOTS-1:0][6:0]              link;
-  logic [SLOTS-1:0]                   link_clk;
+  logic [SLOTS/8-1:0]                 link_clk;
   logic [6:0]                         next_slot;
   logic [7:0]                         free_count;
 
   logic [TRACKER_ENTRIES-1:0][6:0]    list_head;
   logic [TRACKER_ENTRIES-1:0][6:0]    list_tail;
-  logic [TRACKER_ENTRIES-1:0]         head_clk;
-  logic [TRACKER_ENTRIES-1:0]         tail_clk;
+  logic [TRACKER_ENTRIES/8-1:0]       list_clk;
 
   logic [6:0]                         ready_head;
   logic [6:0]                         ready_tail;
@@ -148,52 +147,56 @@ module request_queue #(
   assign link_addr  = decided_hold ? selected_tail : ready_tail;
   assign link_data  = decided_hold ? next_slot : incoming_head;
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_link
+  // The links are clocked in groups of eight slots, one gate a group, and a slot's enable
+  // selects it within the group: a gate a slot would give the simulator 128 clocks a slice.
+  for (genvar group = 0; group < SLOTS / 8; group++) begin : g_link_group
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (link_write && (link_addr == 7'(slot))),
+      .enable      (link_write && (link_addr[6:3] == 4'(group))),
       .test_enable (scan_en),
-      .gated_clk   (link_clk[slot])
+      .gated_clk   (link_clk[group])
     );
 
-    logic [6:0] next;
+    for (genvar member = 0; member < 8; member++) begin : g_link
+      logic [6:0] next;
 
-    always_ff @(posedge link_clk[slot]) begin
-      next <= link_data;
+      always_ff @(posedge link_clk[group]) begin
+        if (link_addr[2:0] == 3'(member))
+          next <= link_data;
+      end
+
+      assign link[group * 8 + member] = next;
     end
-
-    assign link[slot] = next;
   end
 
   // Entry lists
-  for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_list
-    clock_gate u_head_gate (
+  // Head and tail registers are clocked in groups of eight entries, one gate a group.
+  if (TRACKER_ENTRIES % 8 != 0) begin : g_entries_check
+    $error("request_queue: TRACKER_ENTRIES must be a multiple of eight");
+  end
+
+  for (genvar group = 0; group < TRACKER_ENTRIES / 8; group++) begin : g_list_group
+    clock_gate u_gate (
       .clk         (clk),
-      .enable      (decided_hold && decided_entries[entry] && !list_nonempty[entry]),
+      .enable      (decided_hold && |decided_entries[group * 8 +: 8]),
       .test_enable (scan_en),
-      .gated_clk   (head_clk[entry])
+      .gated_clk   (list_clk[group])
     );
 
-    clock_gate u_tail_gate (
-      .clk         (clk),
-      .enable      (decided_hold && decided_entries[entry]),
-      .test_enable (scan_en),
-      .gated_clk   (tail_clk[entry])
-    );
+    for (genvar member = 0; member < 8; member++) begin : g_list
+      logic [6:0] head;
+      logic [6:0] tail;
 
-    logic [6:0] head;
-    logic [6:0] tail;
+      always_ff @(posedge list_clk[group]) begin
+        if (decided_entries[group * 8 + member] && !list_nonempty[group * 8 + member])
+          head <= next_slot;
+        if (decided_entries[group * 8 + member])
+          tail <= next_slot;
+      end
 
-    always_ff @(posedge head_clk[entry]) begin
-      head <= next_slot;
+      assign list_head[group * 8 + member] = head;
+      assign list_tail[group * 8 + member] = tail;
     end
-
-    always_ff @(posedge tail_clk[entry]) begin
-      tail <= next_slot;
-    end
-
-    assign list_head[entry] = head;
-    assign list_tail[entry] = tail;
   end
 
   always_ff @(posedge clk) begin
