@@ -96,8 +96,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The top is fed at its bumps, five points on the M9 strap under each 16 um pad.
 # bump feed points, written by the grid stage and copied by scripts/power_sources.py
 [power]
-sources.VDD = [["M9", 38.558, 40.256], ["M9", 38.558, 43.256], ["M9", 38.558, 46.256], ["M9", 38.558, 49.256], ["M9", 38.558, 52.256], ["M9", 33.558, 40.256], ["M9", 33.558, 43.256], ["M9", 33.558, 46.256], ["M9", 33.558, 49.256], ["M9", 33.558, 52.256], ["M9", 28.558, 40.256], ["M9", 28.558, 43.256], ["M9", 28.558, 46.256], ["M9", 28.558, 49.256], ["M9", 28.558, 52.256], ["M9", 38.558, 140.256], ["M9", 38.558, 143.256], ["M9", 38.558, 146.256], ["M9", 38.558, 149.256], ["M9", 38.558, 152.256], ["M9", 33.558, 140.256], ["M9", 33.558, 143.256], ["M9", 33.558, 146.256], ["M9", 33.558, 149.256], ["M9", 33.558, 152.256], ["M9", 28.558, 140.256], ["M9", 28.558, 143.256], ["M9", 28.558, 146.256], ["M9", 28.558, 149.256], ["M9", 28.558, 152.256], ["M9", 38.558, 240.256], ["M9", 38.558, 243.256], ["M9", 38.558, 246.256], ["M9", 38.558, 249.256], ["M9", 38.558, 252.256], ["M9", 33.558, 240.256], ["M9", 33.558, 243.256], ["M9", 33.558, 246.256], ["M9", 33.558, 249.256], ["M9", 33.558, 252.256], ["M9", 28.558, 240.256], ["M9", 28.558, 243.256], ["M9", 28.558, 246.256], ["M9", 28.558, 249.256], ["M9", 28.558, 252.256], ["M9", 88.558, 90.256], ["M9", 88.558, 93.256], ["M9", 88.558, 96.256], ["M9", 88.558, 99.256], ["M9", 88.558, 102.256], ["M9", 83.558, 90.256], ["M9", 83.558, 93.256], ["M9", 83.558, 96.256], ["M9", 83.558, 99.256], ["M9", 83.558, 102.256], ["M9", 78.558, 90.256], ["M9", 78.558, 93.256], ["M9", 78.558, 96.256], ["M9", 78.558, 99.256], ["M9", 78.558, 102.256], ["M9", 88.558, 190.256], ["M9", 88.558, 193.256], ["M9", 88.558, 196.256], ["M9", 88.558, 199.256], ["M9", 88.558, 202.256], ["M9", 83.558, 190.256], ["M9", 83.558, 193.256], ["M9", 83.558, 196.256], ["M9", 83.558, 199.256], ["M9", 83.558, 202.256], ["M9", 78.558, 190.256], ["M9", 78.558, 193.256], ["M9", 78.558, 196.256], ["M9", 78.558, 199.256], ["M9", 78.558, 202.256], ["M9", 138.558, 40.256], ["M9", 138.558, 43.256], ["M9", 138.558, 46.256], ["M9", 138.558, 49.256], ["M9", 138.558, 52.256], ["M9", 133.558, 40.256], ["M9", 133.558, 43.256], ["M9", 133.558, 46.256], ["M9", 133.558, 49.256], ["M9", 133.558, 52.256], ["M9", 128.558, 40.256], ["M9", 128.558, 43.256], ["M9", 128.558, 46.256], ["M9", 128.558, 49.256], ["M9", 128.558, 52.256], ["M9", 138.558, 140.256], ["M9", 138.558, 143.256], ["M9", 138.558, 146.256], ["M9", 138.558, 149.256], ["M9", 138.558, 152.256], ["M9", 133.558, 140.256], ["M9", 133.558, 143.256], ["M9", 133.558, 146.256], ["M9", 133.558, 149.256], ["M9", 133.558, 152.256], ["M9", 128.558, 140.256], ["M9", 128.558, 143.256], ["M9", 128.558, 146.256], ["M9", 128.558, 149.256], ["M9", 128.558, 152.256], ["M9", 138.558, 240.256], ["M9", 138.558, 243.256], ["M9", 138.558, 246.256], ["M9", 138.558, 249.256], ["M9", 138.558, 252.256], ["M9", 133.558, 240.256], ["M9", 133.558, 243.256], ["M9", 133.558, 246.256], ["M9", 133.558, 249.256], ["M9", 133.558, 252.256], ["M9", 128.558, 240.256], ["M9", 128.558, 243.256], ["M9", 128.558, 246.256], ["M9", 128.558, 249.256], ["M9", 128.558, 252.256], ["M9", 188.558, 90.256], ["M9", 188.558, 93.256], ["M9", 188.558, 96.256], ["M9", 188.558, 99.256], ["M9", 188.558, 102.256], ["M9", 183.558, 90.256], ["M9", 183.558, 93.256], ["M9", 183.558, 96.256], ["M9", 183.558, 99.256], ["M9", 183.558, 102.256], ["M9", 178.558, 90.256], ["M9", 178.558, 93.256], ["M9", 178.558, 96.256], ["M9", 178.558, 99.256], ["M9", 178.558, 102.256], ["M9", 188.558, 190.256], ["M9", 188.558, 193.256], ["M9", 188.558, 196.256], ["M9", 188.558, 199.256], ["M9", 188.558, 202.256], ["M9", 183.558, 190.256], ["M9", 183.558, 193.256], ["M9", 183.558, 196.256], ["M9", 183.558, 199.256], ["M9", 183.558, 202.256], ["M9", 178.558, 190.256], ["M9", 178.558, 193.256], ["M9", 178.558, 196.256], ["M9", 178.558, 199.256], ["M9", 178.558, 202.256]]
-sources.VSS = [["M9", 41.058, 90.256], ["M9", 41.058, 93.256], ["M9", 41.058, 96.256], ["M9", 41.058, 99.256], ["M9", 41.058, 102.256], ["M9", 36.058, 90.256], ["M9", 36.058, 93.256], ["M9", 36.058, 96.256], ["M9", 36.058, 99.256], ["M9", 36.058, 102.256], ["M9", 31.058, 90.256], ["M9", 31.058, 93.256], ["M9", 31.058, 96.256], ["M9", 31.058, 99.256], ["M9", 31.058, 102.256], ["M9", 41.058, 190.256], ["M9", 41.058, 193.256], ["M9", 41.058, 196.256], ["M9", 41.058, 199.256], ["M9", 41.058, 202.256], ["M9", 36.058, 190.256], ["M9", 36.058, 193.256], ["M9", 36.058, 196.256], ["M9", 36.058, 199.256], ["M9", 36.058, 202.256], ["M9", 31.058, 190.256], ["M9", 31.058, 193.256], ["M9", 31.058, 196.256], ["M9", 31.058, 199.256], ["M9", 31.058, 202.256], ["M9", 91.058, 40.256], ["M9", 91.058, 43.256], ["M9", 91.058, 46.256], ["M9", 91.058, 49.256], ["M9", 91.058, 52.256], ["M9", 86.058, 40.256], ["M9", 86.058, 43.256], ["M9", 86.058, 46.256], ["M9", 86.058, 49.256], ["M9", 86.058, 52.256], ["M9", 81.058, 40.256], ["M9", 81.058, 43.256], ["M9", 81.058, 46.256], ["M9", 81.058, 49.256], ["M9", 81.058, 52.256], ["M9", 91.058, 140.256], ["M9", 91.058, 143.256], ["M9", 91.058, 146.256], ["M9", 91.058, 149.256], ["M9", 91.058, 152.256], ["M9", 86.058, 140.256], ["M9", 86.058, 143.256], ["M9", 86.058, 146.256], ["M9", 86.058, 149.256], ["M9", 86.058, 152.256], ["M9", 81.058, 140.256], ["M9", 81.058, 143.256], ["M9", 81.058, 146.256], ["M9", 81.058, 149.256], ["M9", 81.058, 152.256], ["M9", 91.058, 240.256], ["M9", 91.058, 243.256], ["M9", 91.058, 246.256], ["M9", 91.058, 249.256], ["M9", 91.058, 252.256], ["M9", 86.058, 240.256], ["M9", 86.058, 243.256], ["M9", 86.058, 246.256], ["M9", 86.058, 249.256], ["M9", 86.058, 252.256], ["M9", 81.058, 240.256], ["M9", 81.058, 243.256], ["M9", 81.058, 246.256], ["M9", 81.058, 249.256], ["M9", 81.058, 252.256], ["M9", 141.058, 90.256], ["M9", 141.058, 93.256], ["M9", 141.058, 96.256], ["M9", 141.058, 99.256], ["M9", 141.058, 102.256], ["M9", 136.058, 90.256], ["M9", 136.058, 93.256], ["M9", 136.058, 96.256], ["M9", 136.058, 99.256], ["M9", 136.058, 102.256], ["M9", 131.058, 90.256], ["M9", 131.058, 93.256], ["M9", 131.058, 96.256], ["M9", 131.058, 99.256], ["M9", 131.058, 102.256], ["M9", 141.058, 190.256], ["M9", 141.058, 193.256], ["M9", 141.058, 196.256], ["M9", 141.058, 199.256], ["M9", 141.058, 202.256], ["M9", 136.058, 190.256], ["M9", 136.058, 193.256], ["M9", 136.058, 196.256], ["M9", 136.058, 199.256], ["M9", 136.058, 202.256], ["M9", 131.058, 190.256], ["M9", 131.058, 193.256], ["M9", 131.058, 196.256], ["M9", 131.058, 199.256], ["M9", 131.058, 202.256], ["M9", 191.058, 40.256], ["M9", 191.058, 43.256], ["M9", 191.058, 46.256], ["M9", 191.058, 49.256], ["M9", 191.058, 52.256], ["M9", 186.058, 40.256], ["M9", 186.058, 43.256], ["M9", 186.058, 46.256], ["M9", 186.058, 49.256], ["M9", 186.058, 52.256], ["M9", 181.058, 40.256], ["M9", 181.058, 43.256], ["M9", 181.058, 46.256], ["M9", 181.058, 49.256], ["M9", 181.058, 52.256], ["M9", 191.058, 140.256], ["M9", 191.058, 143.256], ["M9", 191.058, 146.256], ["M9", 191.058, 149.256], ["M9", 191.058, 152.256], ["M9", 186.058, 140.256], ["M9", 186.058, 143.256], ["M9", 186.058, 146.256], ["M9", 186.058, 149.256], ["M9", 186.058, 152.256], ["M9", 181.058, 140.256], ["M9", 181.058, 143.256], ["M9", 181.058, 146.256], ["M9", 181.058, 149.256], ["M9", 181.058, 152.256], ["M9", 191.058, 240.256], ["M9", 191.058, 243.256], ["M9", 191.058, 246.256], ["M9", 191.058, 249.256], ["M9", 191.058, 252.256], ["M9", 186.058, 240.256], ["M9", 186.058, 243.256], ["M9", 186.058, 246.256], ["M9", 186.058, 249.256], ["M9", 186.058, 252.256], ["M9", 181.058, 240.256], ["M9", 181.058, 243.256], ["M9", 181.058, 246.256], ["M9", 181.058, 249.256], ["M9", 181.058, 252.256]]
+sources.VDD = [["M9", 40.414, 41.344], ["M9", 40.414, 44.344], ["M9", 40.414, 47.344], ["M9", 40.414, 50.344], ["M9", 40.414, 53.344], ["M9", 35.414, 41.344], ["M9", 35.414, 44.344], ["M9", 35.414, 47.344], ["M9", 35.414, 50.344], ["M9", 35.414, 53.344], ["M9", 30.414, 41.344], ["M9", 30.414, 44.344], ["M9", 30.414, 47.344], ["M9", 30.414, 50.344], ["M9", 30.414, 53.344], ["M9", 40.414, 141.344], ["M9", 40.414, 144.344], ["M9", 40.414, 147.344], ["M9", 40.414, 150.344], ["M9", 40.414, 153.344], ["M9", 35.414, 141.344], ["M9", 35.414, 144.344], ["M9", 35.414, 147.344], ["M9", 35.414, 150.344], ["M9", 35.414, 153.344], ["M9", 30.414, 141.344], ["M9", 30.414, 144.344], ["M9", 30.414, 147.344], ["M9", 30.414, 150.344], ["M9", 30.414, 153.344], ["M9", 40.414, 241.344], ["M9", 40.414, 244.344], ["M9", 40.414, 247.344], ["M9", 40.414, 250.344], ["M9", 40.414, 253.344], ["M9", 35.414, 241.344], ["M9", 35.414, 244.344], ["M9", 35.414, 247.344], ["M9", 35.414, 250.344], ["M9", 35.414, 253.344], ["M9", 30.414, 241.344], ["M9", 30.414, 244.344], ["M9", 30.414, 247.344], ["M9", 30.414, 250.344], ["M9", 30.414, 253.344], ["M9", 90.414, 91.344], ["M9", 90.414, 94.344], ["M9", 90.414, 97.344], ["M9", 90.414, 100.344], ["M9", 90.414, 103.344], ["M9", 85.414, 91.344], ["M9", 85.414, 94.344], ["M9", 85.414, 97.344], ["M9", 85.414, 100.344], ["M9", 85.414, 103.344], ["M9", 80.414, 91.344], ["M9", 80.414, 94.344], ["M9", 80.414, 97.344], ["M9", 80.414, 100.344], ["M9", 80.414, 103.344], ["M9", 90.414, 191.344], ["M9", 90.414, 194.344], ["M9", 90.414, 197.344], ["M9", 90.414, 200.344], ["M9", 90.414, 203.344], ["M9", 85.414, 191.344], ["M9", 85.414, 194.344], ["M9", 85.414, 197.344], ["M9", 85.414, 200.344], ["M9", 85.414, 203.344], ["M9", 80.414, 191.344], ["M9", 80.414, 194.344], ["M9", 80.414, 197.344], ["M9", 80.414, 200.344], ["M9", 80.414, 203.344], ["M9", 140.414, 41.344], ["M9", 140.414, 44.344], ["M9", 140.414, 47.344], ["M9", 140.414, 50.344], ["M9", 140.414, 53.344], ["M9", 135.414, 41.344], ["M9", 135.414, 44.344], ["M9", 135.414, 47.344], ["M9", 135.414, 50.344], ["M9", 135.414, 53.344], ["M9", 130.414, 41.344], ["M9", 130.414, 44.344], ["M9", 130.414, 47.344], ["M9", 130.414, 50.344], ["M9", 130.414, 53.344], ["M9", 140.414, 141.344], ["M9", 140.414, 144.344], ["M9", 140.414, 147.344], ["M9", 140.414, 150.344], ["M9", 140.414, 153.344], ["M9", 135.414, 141.344], ["M9", 135.414, 144.344], ["M9", 135.414, 147.344], ["M9", 135.414, 150.344], ["M9", 135.414, 153.344], ["M9", 130.414, 141.344], ["M9", 130.414, 144.344], ["M9", 130.414, 147.344], ["M9", 130.414, 150.344], ["M9", 130.414, 153.344], ["M9", 140.414, 241.344], ["M9", 140.414, 244.344], ["M9", 140.414, 247.344], ["M9", 140.414, 250.344], ["M9", 140.414, 253.344], ["M9", 135.414, 241.344], ["M9", 135.414, 244.344], ["M9", 135.414, 247.344], ["M9", 135.414, 250.344], ["M9", 135.414, 253.344], ["M9", 130.414, 241.344], ["M9", 130.414, 244.344], ["M9", 130.414, 247.344], ["M9", 130.414, 250.344], ["M9", 130.414, 253.344], ["M9", 190.414, 91.344], ["M9", 190.414, 94.344], ["M9", 190.414, 97.344], ["M9", 190.414, 100.344], ["M9", 190.414, 103.344], ["M9", 185.414, 91.344], ["M9", 185.414, 94.344], ["M9", 185.414, 97.344], ["M9", 185.414, 100.344], ["M9", 185.414, 103.344], ["M9", 180.414, 91.344], ["M9", 180.414, 94.344], ["M9", 180.414, 97.344], ["M9", 180.414, 100.344], ["M9", 180.414, 103.344], ["M9", 190.414, 191.344], ["M9", 190.414, 194.344], ["M9", 190.414, 197.344], ["M9", 190.414, 200.344], ["M9", 190.414, 203.344], ["M9", 185.414, 191.344], ["M9", 185.414, 194.344], ["M9", 185.414, 197.344], ["M9", 185.414, 200.344], ["M9", 185.414, 203.344], ["M9", 180.414, 191.344], ["M9", 180.414, 194.344], ["M9", 180.414, 197.344], ["M9", 180.414, 200.344], ["M9", 180.414, 203.344]]
+sources.VSS = [["M9", 42.914, 91.344], ["M9", 42.914, 94.344], ["M9", 42.914, 97.344], ["M9", 42.914, 100.344], ["M9", 42.914, 103.344], ["M9", 37.914, 91.344], ["M9", 37.914, 94.344], ["M9", 37.914, 97.344], ["M9", 37.914, 100.344], ["M9", 37.914, 103.344], ["M9", 32.914, 91.344], ["M9", 32.914, 94.344], ["M9", 32.914, 97.344], ["M9", 32.914, 100.344], ["M9", 32.914, 103.344], ["M9", 42.914, 191.344], ["M9", 42.914, 194.344], ["M9", 42.914, 197.344], ["M9", 42.914, 200.344], ["M9", 42.914, 203.344], ["M9", 37.914, 191.344], ["M9", 37.914, 194.344], ["M9", 37.914, 197.344], ["M9", 37.914, 200.344], ["M9", 37.914, 203.344], ["M9", 32.914, 191.344], ["M9", 32.914, 194.344], ["M9", 32.914, 197.344], ["M9", 32.914, 200.344], ["M9", 32.914, 203.344], ["M9", 92.914, 41.344], ["M9", 92.914, 44.344], ["M9", 92.914, 47.344], ["M9", 92.914, 50.344], ["M9", 92.914, 53.344], ["M9", 87.914, 41.344], ["M9", 87.914, 44.344], ["M9", 87.914, 47.344], ["M9", 87.914, 50.344], ["M9", 87.914, 53.344], ["M9", 82.914, 41.344], ["M9", 82.914, 44.344], ["M9", 82.914, 47.344], ["M9", 82.914, 50.344], ["M9", 82.914, 53.344], ["M9", 92.914, 141.344], ["M9", 92.914, 144.344], ["M9", 92.914, 147.344], ["M9", 92.914, 150.344], ["M9", 92.914, 153.344], ["M9", 87.914, 141.344], ["M9", 87.914, 144.344], ["M9", 87.914, 147.344], ["M9", 87.914, 150.344], ["M9", 87.914, 153.344], ["M9", 82.914, 141.344], ["M9", 82.914, 144.344], ["M9", 82.914, 147.344], ["M9", 82.914, 150.344], ["M9", 82.914, 153.344], ["M9", 92.914, 241.344], ["M9", 92.914, 244.344], ["M9", 92.914, 247.344], ["M9", 92.914, 250.344], ["M9", 92.914, 253.344], ["M9", 87.914, 241.344], ["M9", 87.914, 244.344], ["M9", 87.914, 247.344], ["M9", 87.914, 250.344], ["M9", 87.914, 253.344], ["M9", 82.914, 241.344], ["M9", 82.914, 244.344], ["M9", 82.914, 247.344], ["M9", 82.914, 250.344], ["M9", 82.914, 253.344], ["M9", 142.914, 91.344], ["M9", 142.914, 94.344], ["M9", 142.914, 97.344], ["M9", 142.914, 100.344], ["M9", 142.914, 103.344], ["M9", 137.914, 91.344], ["M9", 137.914, 94.344], ["M9", 137.914, 97.344], ["M9", 137.914, 100.344], ["M9", 137.914, 103.344], ["M9", 132.914, 91.344], ["M9", 132.914, 94.344], ["M9", 132.914, 97.344], ["M9", 132.914, 100.344], ["M9", 132.914, 103.344], ["M9", 142.914, 191.344], ["M9", 142.914, 194.344], ["M9", 142.914, 197.344], ["M9", 142.914, 200.344], ["M9", 142.914, 203.344], ["M9", 137.914, 191.344], ["M9", 137.914, 194.344], ["M9", 137.914, 197.344], ["M9", 137.914, 200.344], ["M9", 137.914, 203.344], ["M9", 132.914, 191.344], ["M9", 132.914, 194.344], ["M9", 132.914, 197.344], ["M9", 132.914, 200.344], ["M9", 132.914, 203.344], ["M9", 192.914, 41.344], ["M9", 192.914, 44.344], ["M9", 192.914, 47.344], ["M9", 192.914, 50.344], ["M9", 192.914, 53.344], ["M9", 187.914, 41.344], ["M9", 187.914, 44.344], ["M9", 187.914, 47.344], ["M9", 187.914, 50.344], ["M9", 187.914, 53.344], ["M9", 182.914, 41.344], ["M9", 182.914, 44.344], ["M9", 182.914, 47.344], ["M9", 182.914, 50.344], ["M9", 182.914, 53.344], ["M9", 192.914, 141.344], ["M9", 192.914, 144.344], ["M9", 192.914, 147.344], ["M9", 192.914, 150.344], ["M9", 192.914, 153.344], ["M9", 187.914, 141.344], ["M9", 187.914, 144.344], ["M9", 187.914, 147.344], ["M9", 187.914, 150.344], ["M9", 187.914, 153.344], ["M9", 182.914, 141.344], ["M9", 182.914, 144.344], ["M9", 182.914, 147.344], ["M9", 182.914, 150.344], ["M9", 182.914, 153.344], ["M9", 192.914, 241.344], ["M9", 192.914, 244.344], ["M9", 192.914, 247.344], ["M9", 192.914, 250.344], ["M9", 192.914, 253.344], ["M9", 187.914, 241.344], ["M9", 187.914, 244.344], ["M9", 187.914, 247.344], ["M9", 187.914, 250.344], ["M9", 187.914, 253.344], ["M9", 182.914, 241.344], ["M9", 182.914, 244.344], ["M9", 182.914, 247.344], ["M9", 182.914, 250.344], ["M9", 182.914, 253.344]]
 # end of bump feed points
 
 # clock domain crossings
