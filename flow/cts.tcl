@@ -129,7 +129,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_design
+with_test_mode_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 report_stage eco_start
 
-proc misses {} {
+proc timing_misses {} {
   set missed 0
   foreach scene [sta::scenes] {
     if {[sta::worst_slack -min -scene [$scene name]] < 0} {
@@ -32,6 +32,18 @@ proc misses {} {
     }
   }
   return [expr {$missed || [sta::worst_slack -max] < 0}]
+}
+
+# Slew and capacitance over their limits, on every net, or an input port without its buffer
+proc limit_misses {} {
+  set limits [with_test_mode_free {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+  }]
+  return [expr {$limits > 0 || [llength [bare_input_ports]] > 0}]
+}
+
+proc misses {} {
+  return [expr {[timing_misses] || [limit_misses]}]
 }
 
 # Clock nets over the flow's slew target
@@ -165,8 +177,13 @@ while {([misses] || [llength [slow_clock_nets]] > 0) && $round < $::env(ECO_ROUN
 
   global_route -start_incremental
   buffer_clock_nets [slow_clock_nets]
+  # Timing repair runs only on a timing miss: with the hold margin it adds buffers to a
+  # layout that meets hold.
   if {[misses]} {
-    repair_design
+    buffer_bare_inputs
+    with_test_mode_free repair_design
+  }
+  if {[timing_misses]} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }

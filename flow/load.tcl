@@ -52,6 +52,7 @@ set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Settings of the tool's own
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {

@@ -14,41 +14,20 @@ source $::env(PIN_PLACEMENT_TCL)
 # Every port that switches meets a buffer at its pin. The buffer command leaves out clocks and
 # inputs under case analysis (test_mode in this mode), so the latter get theirs one by one.
 buffer_ports -inputs -outputs
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffer [get_name [lindex [get_lib_cells */$::env(PORT_BUFFER)] 0]]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set unbuffered 1
-    }
-  }
-  if {$unbuffered} {
-    set name [regsub -all {\W} [$bterm getName] _]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_buffer \
-      -net_name ${name}_buffered
-  }
-}
+buffer_bare_inputs
 
 # Timing-driven placement of the stitched netlist, from the first placement, which keeps the
 # scan_en tree's buffers where the tree put them
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # Electrical repair
+# The timing-driven placement's repair may have taken out port buffers: they go back first.
+puts "port buffers put back after the timing-driven placement: [buffer_bare_inputs]"
 estimate_parasitics -placement
 if {[info exists ::env(MAX_FANOUT)]} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]
 }
-repair_design
+with_test_mode_free repair_design
 
 detailed_placement
 check_placement -verbose

@@ -9,7 +9,9 @@ proc report_stage {stage} {
     -fields {slew cap input_pins fanout} -digits 1 > $timing
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $timing
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+  with_test_mode_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+  }
   report_clock_latency >> $timing
   report_clock_skew >> $timing
   report_clock_skew -hold >> $timing
@@ -20,8 +22,12 @@ proc report_stage {stage} {
       $stage $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
       [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
   }
-  puts $summary [format "%-20s limit violations: slew %d, capacitance %d, fanout %d" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  with_test_mode_free {
+    puts $summary [format "%-20s limit violations: slew %d, capacitance %d, fanout %d" $stage \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+      [sta::max_fanout_violation_count]]
+  }
+  puts $summary [format "%-20s input ports without a buffer: %d" $stage [llength [bare_input_ports]]]
   set cells 0
   set area 0.0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -29,7 +29,7 @@ report_stage global_route
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+with_test_mode_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -189,7 +189,7 @@ abstract_inputs = $(BUILD_DIR)/$(SLICE_VIEW_STAGE).odb $(FLOW_DIR)/abstract.tcl
 .PHONY: layout-stamp
 layout-stamp:
 	@cd $(LAYOUT_ROOT) && scripts/stamp.sh $(BUILD_DIR)/$(LAYOUT_STAGE).stamp '$(PLATFORM_DIR)' \
-	  $($(LAYOUT_STAGE)_inputs) $(FLOW_DIR)/load.tcl $(LAYOUT_HOOK) $(FLOW_DIR)/$(LAYOUT_LEVEL).mk $(SDC_FILE) \
+	  $($(LAYOUT_STAGE)_inputs) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/port_buffers.tcl $(LAYOUT_HOOK) $(FLOW_DIR)/$(LAYOUT_LEVEL).mk $(SDC_FILE) \
 	  $(ADDITIONAL_LEFS) $(subst @CORNER@,$(CORNER),$(ADDITIONAL_LIBS))
 
 # A stage fails on its own error and on a constraint that matches nothing
