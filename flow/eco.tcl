@@ -181,6 +181,7 @@ while {([misses] || [llength [slow_clock_nets]] > 0) && $round < $::env(ECO_ROUN
   # layout that meets hold.
   if {[misses]} {
     buffer_bare_inputs
+    hold_port_buffers
     with_test_mode_free repair_design
   }
   if {[timing_misses]} {

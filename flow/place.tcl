@@ -23,6 +23,7 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 # Electrical repair
 # The timing-driven placement's repair may have taken out port buffers: they go back first.
 puts "port buffers put back after the timing-driven placement: [buffer_bare_inputs]"
+puts "port buffers held: [hold_port_buffers]"
 estimate_parasitics -placement
 if {[info exists ::env(MAX_FANOUT)]} {
   set_max_fanout $::env(MAX_FANOUT) [current_design]

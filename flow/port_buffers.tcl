@@ -41,6 +41,36 @@ proc buffer_bare_inputs {} {
   return [llength $bare]
 }
 
+# Port buffers held
+# The buffer on each port's pin is held (do-not-touch) from placement on, so that no later
+# repair takes it out for the slack of the port's path: timing repair after the clock tree
+# took out 16 of the top's input port buffers in a trial of the flow, which the placement
+# stage had put back.
+proc hold_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  return $held
+}
+
 # A command with test_mode free
 # The flow's constraints hold test_mode at 0 by case analysis. The electrical repair and the
 # limit counts leave a net under case analysis alone, while sign-off judges its slew in every
