@@ -1,12 +1,12 @@
 `timescale 1ns/1ps
-// The slice run: thirty-two flips at once in slice 0 with held snoops, BIST in slice 1, the
+// The slice run: thirty-eight flips at once in slice 0 with held snoops, BIST in slice 1, the
 // wrapper port, and a reset in test_mode
 module dcoh_slice_tests;
 
   import dcoh_tb_pkg::*;
   import dcoh_ref_model::*;
 
-  localparam int FLIPS = 32;
+  localparam int FLIPS = 38;
   localparam int HELD_FLIPS = 9;
   localparam int SNOOPED = 8;
 
@@ -95,10 +95,10 @@ module dcoh_slice_tests;
       fail($sformatf("%s: request to device-bias granule %05h got no command in 150 cycles", what, granule));
   endtask
 
-  // Thirty-two flips at once in slice 0, which take tracker entries 0 to 31 in order. The
-  // first nine hold requests from three ports, the others one request each. Eight flips get a
-  // snoop of an early line, in an order that gives snoop id 1 to entry 8 and id 2 to entry
-  // 26. The host holds the answers back until every flip has asked for its last line, and
+  // Thirty-eight flips at once in slice 0, which take tracker entries 0 to 37 in order. The
+  // first nine hold requests from three ports, the last six two more from port 3 once every
+  // flip has started, the others one request each. Eight flips get a snoop of an early line, in an order that gives snoop id
+  // 1 to entry 8, id 2 to entry 26 and id 5 to entry 36, next to entry 37 without one. The host holds the answers back until every flip has asked for its last line, and
   // returns each snooped line dirty to its extra ownership request with the data held. The
   // flips without a snoop must finish meanwhile, and those with one must wait.
   task automatic slice0_flips();
@@ -141,14 +141,18 @@ module dcoh_slice_tests;
       end
     end while (!ready && waited < 8000);
     if (!ready)
-      fail("the thirty-two flips in slice 0 did not all start");
+      fail("the thirty-eight flips in slice 0 did not all start");
+    // the last six flips' further requests, once every flip holds its entry
+    for (int i = 0; i < 2; i++)
+      for (int k = FLIPS - 6; k < FLIPS; k++)
+        dcoh_tb.send(3, line_in(flipping[k], 1001 + i));
     tick(60);
-    note($sformatf("thirty-two flips in slice 0 under way, %0d ownership requests so far", own_requests_seen));
+    note($sformatf("thirty-eight flips in slice 0 under way, %0d ownership requests so far", own_requests_seen));
 
     host_rsp_ready_permille = 0;
     answered = snoops_answered;
     host_snoop_dirty_permille = 1000;
-    order = '{1, 8, 26, 2, 3, 4, 5, 6};
+    order = '{1, 8, 26, 2, 3, 36, 5, 6};
     foreach (order[i]) begin
       snooped[i] = line_in(flipping[order[i]], 3);
       snooped_flip[order[i]] = 1'b1;
@@ -175,7 +179,7 @@ module dcoh_slice_tests;
       end
     end while (!ready && waited < 100000);
     if (!ready)
-      fail("the thirty-two flips in slice 0 did not all ask for their last lines");
+      fail("the thirty-eight flips in slice 0 did not all ask for their last lines");
 
     // A snoop holds only the flip that it is attached to: every flip without a snoop finishes
     // and releases its requests while the host still holds the answers, and every flip with
@@ -267,15 +271,15 @@ module dcoh_slice_tests;
       waited++;
     end
     if (!flips_finished())
-      fail("the thirty-two flips in slice 0 did not finish after the snooped lines came back");
+      fail("the thirty-eight flips in slice 0 did not finish after the snooped lines came back");
     foreach (snooped[i])
       dcoh_tb.expect_request_after_answer(snooped[i], granule_of(snooped[i]), "snoop held during many flips");
     dcoh_tb.expect_request_after_answer(late_snoop, flipping[1], "snoop of a flip waiting for its data");
 
     // the last flip's bias write in bank 1 left the first granule's bit in bank 0
     started = flips_started;
-    expect_command(0, alone, 9, "after the thirty-two flips");
-    expect_command(1, last, 9, "after the thirty-two flips");
+    expect_command(0, alone, 9, "after the thirty-eight flips");
+    expect_command(1, last, 9, "after the thirty-eight flips");
 
     // A snoop writes host bias into bank 0 word 200 while bank 1 is looked up every cycle at
     // another word. The other bit of the word stays, and the snooped granule flips again.
@@ -291,7 +295,7 @@ module dcoh_slice_tests;
     end
     expect_command(1, alone, 10, "after a snoop in its bias word");
     if (flips_started != started)
-      fail("a request to a granule of the thirty-two flips started another flip");
+      fail("a request to a granule of the thirty-eight flips started another flip");
     dcoh_tb.send(2, line_in(flipping[2], 51));
     tick(80);
     if (state[flipping[2]] != G_FLIPPING)
