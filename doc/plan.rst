@@ -249,8 +249,10 @@ by 25%, mostly hold buffers in front of scan inputs (run r11). The settings then
 the slice was 103.328 um square, placed at 52% and routed at 54.3%, and the top 217.952 x
 290.208 um (run r16). A layout of the five-slot ownership buffer's netlist grew by 18.5% and
 routed at 55.7%, over the tolerance, so the slice's allowance is now 17%, between the
-measured 14.1% and 18.5%: the slice is 104.224 um square, routed at 53.9%, and the top
-219.616 x 292.512 um (run r17). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
+measured 14.1% and 18.5%: the slice was 104.224 um square, routed at 53.95%, and the top
+219.616 x 292.512 um (run r17). The request queue's grouped gates (section Test) added a load
+select to 1,568 bits: the slice is 106.016 um square, routed at 54.2%, and the top 223.328 x
+294.688 um (runs r18 and r19). The side is snapped to 0.032 um plus a multiple of 0.128 um. The
 kit's M6 tracks have a pitch of 0.064 um and an offset of 0.016 um, so on such a side they map
 onto themselves when the slice is mirrored about the x axis, and the horizontal centre line
 falls on a track. The grid script gives each net's M6 straps with their count, from the first
@@ -476,7 +478,9 @@ square, every bump feeds the three stripes of its net under its 16 um pad, and t
 1.11% on VDD and 1.68% on VSS (run r13). The slice's own drop is 0.56% (VDD) and 0.53% (VSS)
 against its 0.6%. On the slice netlist of commit a6b2f1d (run r16) a slice draws 18.8 mW and
 the agent 92.2 mW, and the top's drop is 1.18% on VDD and 1.69% on VSS; the slice's is
-unchanged.
+unchanged. On the grouped-gate netlist of commit a73625f (run r19) a slice draws 18.3 mW and
+its own drop is 0.53% (VDD) and 0.55% (VSS), both at the queue SRAM; the agent's power and
+the top's drop with it wait for a top run that follows the slice's (r19's did not).
 
 
 Test
@@ -510,6 +514,13 @@ No chain ends on a synchronizer's first stage. The reset synchronizers keep thei
 asynchronous flops and stay off the chains. Clock gates are the kit's ICG cells behind a
 wrapper, with the test enable tied to ``scan_en``, and ``scan_en`` gets a buffer tree of its
 own.
+
+The request queue's links and list heads and tails, registers written one at a time, share
+a gate among eight, and each loads under its own select within the group. A gate for each
+gave every slice 224 gated clocks in the queue alone, and the bench's time per cycle follows
+the number of gated clocks in the model: grouped by eight, the slice run and the BIST run
+took about 40% less time (run r17). It costs a load select on each of the 1,568 bits, about
+2,900 cells a slice at synthesis (run r18).
 
 Each level has a wrapper serial port, and a BIST instruction runs March C- at speed on every
 macro of that level, as the specification describes (section Wrapper serial port and BIST).

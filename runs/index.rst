@@ -179,3 +179,23 @@ cell and macro area inside the core.
      - 0
      - 3,922 (slice); 7,027 (top)
      - `r16 <r16_signoff_request_queue_vectors.rst>`_
+   * - r17
+     - slice, top
+     - sign-off (whole runs, fresh clone, five ownership slots); top failed electrical
+     - +64.4 (slice); top not recorded
+     - 0
+     - +17.0 (slice)
+     - 0
+     - 0
+     - 3,988 (slice)
+     - `r17 <r17_signoff_five_slots.rst>`_
+   * - r18
+     - slice, top
+     - sign-off (grouped gates, port buffers held); slice mutants and top levels failed
+     - +80.6 (slice); +97.3 (top)
+     - 0
+     - +12.4 (slice); +9.7 (top)
+     - 0
+     - 0
+     - 4,204 (slice); 7,093 (top)
+     - `r18 <r18_grouped_gates.rst>`_
