@@ -199,3 +199,13 @@ cell and macro area inside the core.
      - 0
      - 4,204 (slice); 7,093 (top)
      - `r18 <r18_grouped_gates.rst>`_
+   * - r19
+     - slice, top
+     - sign-off (thirty-eight flips in the slice run); slice signed off, top levels failed on run order
+     - +80.6 (slice); +97.3 (top); +80.5 (flat)
+     - 0
+     - +12.4 (slice); +9.7 (top); +9.7 (flat)
+     - 0
+     - 0
+     - 4,204 (slice); 7,093 (top)
+     - `r19 <r19_signoff_grouped_gates.rst>`_
