@@ -87,7 +87,7 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
   under the 40 s that the bench is held to but not by much: this machine's speed moves a great
   deal, and both runs shared it with another sign-off run. The same RTL's bench took 35.0 s and
   30.4 s in r18 for 213,931 cycles, and r17's RTL 42 s and 48 s. The gain comes from commit
-  a73625f, which clocks the request queue's links and lists in groups of eight (28 gated
+  a73625f, which clocks the request queue's links and lists in groups of eight (22 gated
   clocks a slice instead of 224): side by side on the same machine the slice run took 9.0 s
   against 14.7 s and the BIST run 3.3 s against 5.7 s (r17's record). It costs a load select
   on each of the 1,568 grouped bits, 2,891 more cells a slice at synthesis and a 106.016 um
@@ -103,7 +103,11 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
   flag kept through a core reset, which every March start clears before the result register
   can show it (26); March started on leaving BIST from its drain state, with the engines'
   SRAM pins deselected (90); and a March failure flag, which only a failing SRAM shows (92).
-  At the top: the snoop hold of one tracker entry in slice 3 never set (0) and bit 0 of entry 29's outstanding count in slice 3 stuck at 0 (27), which need a snoop or a count at that entry in slice 3, where the bench runs few flips; March started on leaving BIST from the drain state (93); and slice 3's intake in its March state, where snoops already wait for `level_idle` (98).
+  At the top: the snoop hold of one tracker entry in slice 3 never set (0) and bit 0 of entry
+  29's outstanding count in slice 3 stuck at 0 (27), which need a snoop or a count at that
+  entry in slice 3, where the bench runs few flips; March started on leaving BIST from the
+  drain state (93); and slice 3's intake in its March state, where snoops already wait for
+  `level_idle` (98).
 - The random run (`+test=random`) reports 3.43 requests a cycle, short of the four that the
   plan expects from the two-entry queue per port and slice.
 - The ECO stage's clock-slew target (`CLOCK_SINK_SLEW`, 62 ps) is set at the slow corner,
