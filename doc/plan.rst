@@ -479,8 +479,8 @@ square, every bump feeds the three stripes of its net under its 16 um pad, and t
 against its 0.6%. On the slice netlist of commit a6b2f1d (run r16) a slice draws 18.8 mW and
 the agent 92.2 mW, and the top's drop is 1.18% on VDD and 1.69% on VSS; the slice's is
 unchanged. On the grouped-gate netlist of commit a73625f (run r19) a slice draws 18.3 mW and
-its own drop is 0.53% (VDD) and 0.55% (VSS), both at the queue SRAM; the agent's power and
-the top's drop with it wait for a top run that follows the slice's (r19's did not).
+its own drop is 0.53% (VDD) and 0.55% (VSS), both at the queue SRAM; the agent draws
+90.4 mW, and the top's drop is 1.53% on VDD and 1.63% on VSS (run r20).
 
 
 Test

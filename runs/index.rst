@@ -209,3 +209,13 @@ cell and macro area inside the core.
      - 0
      - 4,204 (slice); 7,093 (top)
      - `r19 <r19_signoff_grouped_gates.rst>`_
+   * - r20
+     - top
+     - sign-off after the slice's passing run (same layouts and commit as r19)
+     - +97.3 (top)
+     - 0
+     - +9.7 (top)
+     - 0
+     - 0
+     - 7,093 (top)
+     - `r20 <r20_top_after_slice.rst>`_

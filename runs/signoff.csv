@@ -24,7 +24,7 @@ dcoh_top,exceptions,20
 dcoh_top,hold_slack_ns,0.009682
 dcoh_top,max_delays_ns,33.528
 dcoh_top,period_ns,1.176
-dcoh_top,power_mw,17.1121
+dcoh_top,power_mw,90.4438
 dcoh_top,setup_slack_ns,0.097307
 dcoh_top,synth_cells,30812
 dcoh_top,timed_endpoints,93808

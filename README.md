@@ -10,38 +10,33 @@ the AXI4-Lite registers.
 
 ![dcoh_top routed](doc/images/dcoh_top_final.png)
 
-The routed top (run r19): slices 0 and 1 in the south row, slices 2 and 3 above them
+The routed top (runs r19 and r20): slices 0 and 1 in the south row, slices 2 and 3 above them
 mirrored, the spine with the two recall SRAMs between the rows, and the M8 and M9 mesh over
 everything. The routed slice is in `doc/images/dcoh_slice_final.png`, and the static IR drop
-at peak power of the slice (run r19) in `doc/images/dcoh_slice_ir.png` and of the top on the
-previous RTL (run r16) in `doc/images/dcoh_top_ir.png` (the spine's cells, and each slice as the
-one point that carries its current).
+of both levels at peak power in `doc/images/dcoh_slice_ir.png` (run r19) and
+`doc/images/dcoh_top_ir.png` (run r20: the spine's cells, and each slice as the one point that
+carries its current).
 
 ## State
 
-Run r19 signed off the slice, from a fresh clone with an empty build folder. The layouts were
-built at commit 0e92a71 (`make gds-dcoh_slice abstract-dcoh_slice gds-dcoh_top THREADS=8`),
-and the sign-off command ran on each level whole at commit c5e3b5c, which differs from
-0e92a71 only in the bench and the records, none of them an input of the layouts. The slice's
-run (`signoff run -j 8 --record`) ends in SIGNOFF PASS with all 27 of its judged checks
-passing. The top's run (`-j 7`) was begun while the slice's was still running, to save time.
-It ends in SIGNOFF FAIL on its levels check alone ("no run of its own has judged this GDS"),
-with its other 28 judged checks passing; but its power and IR checks counted no power in the
-slices (each slice's cells read 0 W, and the flat IR check found 0.20 mV at a slice's feed
-point), because the top's run found no passing slice run when it began. The top is therefore not
-signed off by r19: a whole run of the top after the slice's (`make signoff` runs them in that
-order) was begun at the end of this record's work and is not part of it. Every own check
-(`make checks`) passed on r19's layouts, the flat IR check on the top's slice-less drop.
-`.ci/run` passed in a fresh clone of c5e3b5c with an empty `HOME` (12 steps, 1,444 s on 8
-threads). `signoff/pending` lists the top's levels check, the one check that failed in r19's
-runs, with that reason.
+Both levels are signed off at commit c5e3b5c, from a fresh clone with an empty build folder,
+with `signoff/pending` empty. The layouts were built at commit 0e92a71 (`make gds-dcoh_slice
+abstract-dcoh_slice gds-dcoh_top THREADS=8`); c5e3b5c differs from it only in the bench and
+the records, none of them an input of the layouts. Run r19's slice run (`signoff run -j 8
+--record`) ends in SIGNOFF PASS with all 27 of its judged checks passing, and run r20's top
+run (`-j 8 --record`), begun after it, in SIGNOFF PASS with all 29 (`levels` included). A top
+run of r19, begun while the slice's was still running, failed `levels` and counted no power in
+the slices: the top's run takes each slice's power from the slice's passing run, so it must
+follow it, as `make signoff` does. Every own check (`make checks`) passed on these layouts,
+the flat IR check on r20's run. `.ci/run` passed in a fresh clone of c5e3b5c with an empty
+`HOME` (12 steps, 1,444 s on 8 threads).
 
-Since r16 (records r17 to r19): the top's ownership buffer has five slots for each slice, so a
+Since r16 (records r17 to r20): the top's ownership buffer has five slots for each slice, so a
 flip running alone sends one ownership request a cycle; the ECO stage buffers register clock
 pins over its slew target; the flow repairs the `test_mode` net and holds the port buffers,
 whose absence failed the top's electrical check in r17; the request queue's links and lists
 share a gate among eight, which took the bench's time from 42 s and 48 s (r17) to 37.8 s and
-37.2 s (r19) for more cycles; and the slice run has thirty-eight flips, for two
+30.8 s (r19, r20) for more cycles; and the slice run has thirty-eight flips, for two
 mutants of r18's draw.
 
 RTL freeze was declared at commit 22603ad. Since then an RTL change needs a reason from a
@@ -61,31 +56,32 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | slack >= 0 at 1.176 ns | slice +80.6 ps, top +97.3 ps, in every mode and corner | r19 |
-| hold | >= 0 | slice +12.4 ps, top +9.7 ps | r19 |
+| core clock, setup | slack >= 0 at 1.176 ns | slice +80.6 ps, top +97.3 ps, in every mode and corner | r19, r20 |
+| hold | >= 0 | slice +12.4 ps, top +9.7 ps | r19, r20 |
 | flat timing, four slices in the top | >= 0 | setup +80.5 ps, hold +9.7 ps | r19 |
 | sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r19 |
 | device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r19 |
-| static IR at peak power, top | <= 1.8% | open: r19's top run counted no power in the slices (0.54% VDD, 0.58% VSS for the spine alone); r16, previous RTL: VDD 1.18%, VSS 1.69% (estimate) | r19, r16 |
+| static IR at peak power, top | <= 1.8% | VDD 1.53%, VSS 1.63% (estimate, SRAM power from Liberty) | r20 |
 | static IR at peak power, slice | <= 0.6% | VDD 0.53%, VSS 0.55% (estimate) | r19 |
-| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | open for the same reason (r19: 0.56% and 0.58% without the slices' current); r16, previous RTL: VDD 1.74%, VSS 2.22%, 2.77% at 1.25 x (estimate) | r19, r16 |
-| power at peak | | 18.3 mW a slice (estimate); the agent's awaits the top's run after the slice's (r16, previous RTL: 92.2 mW) | r19, r16 |
+| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 2.06%, VSS 2.18% at peak; 2.58% and 2.72% at 1.25 x (estimate) | r20 |
+| power at peak | | 90.4 mW for the agent, 18.3 mW a slice (estimate) | r20, r19 |
 | slice outline, utilization | near square, 53% | 106.016 um square, 54.2% routed | r19 |
 | top outline, channel | channel <= 12 um | 223.328 x 294.688 um, channel 10.144 um | r19 |
 | SLVT share | <= 32% of cells | slice 0.7%, top 1.6% | r19 |
 | clock skew | `csr_clk` within 50 ps of `clk` | top `clk` 18.4 ps (fast) and 29.4 ps (slow); `csr_clk` 9.5 to 11.3 ps earlier on average | r19 |
-| cells | about 112,000 as placed | 158,180 routed (4 x 28,073 + 45,888) | r19 |
+| cells | about 112,000 as placed | 158,180 routed (4 x 28,073 + 45,888); 115,356 buffers and ties aside (sign-off) | r19, r20 |
 | coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r19 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r19 |
-| mutants, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 18 of 20 (90%) | r19 |
-| bench time | at most twelve runs, under 40 s together | eleven runs, 226,225 cycles: 37.8 s in the slice's sign-off run, 37.2 s in the top's | r19 |
+| mutants, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 18 of 20 (90%) | r20 |
+| bench time | at most twelve runs, under 40 s together | eleven runs, 226,225 cycles: 37.8 s in the slice's sign-off run, 30.8 s in the top's | r19, r20 |
 
 ## Known weaknesses
 
-- Bench time. The eleven runs took 37.8 s together in the slice's sign-off run of r19 and
-  37.2 s in the top's (the sign-off command's `rtl_simulation_s`), for 226,225 cycles,
-  under the 40 s that the bench is held to but not by much: this machine's speed moves a great
-  deal, and both runs shared it with another sign-off run. The same RTL's bench took 35.0 s and
+- Bench time. The eleven runs took 37.8 s together in the slice's sign-off run of r19, 37.2 s
+  in r19's top run and 30.8 s in r20's (the sign-off command's `rtl_simulation_s`), for
+  226,225 cycles, under the 40 s that the bench is held to but not by much in the first two:
+  this machine's speed moves a great deal, and each of those runs shared it with another
+  sign-off run. The same RTL's bench took 35.0 s and
   30.4 s in r18 for 213,931 cycles, and r17's RTL 42 s and 48 s. The gain comes from commit
   a73625f, which clocks the request queue's links and lists in groups of eight (22 gated
   clocks a slice instead of 224): side by side on the same machine the slice run took 9.0 s
@@ -117,9 +113,10 @@ Figures name the run that made them (`runs/index.rst`). Slack is at the slow cor
 - The epoch is one bit, so the host link must deliver or discard the old epoch's messages
   before the next core reset (`doc/interface.rst`, Resets).
 - Power and IR drop rest on the SRAMs' Liberty views and the specification's figures, so they
-  are estimates. The top's sign-off run reads each slice's power from the slice's passing
-  sign-off run, so it must begin after the slice's has ended; begun earlier in r18 and r19,
-  it counted no power in the slices.
+  are estimates. The top's VSS drop is 1.63% of its 1.8% and the flat VSS drop 2.18% of 2.4%
+  (r20). The top's sign-off run reads each slice's power from the slice's passing sign-off
+  run, so it must begin after the slice's has ended; begun earlier in r18 and r19, it counted
+  no power in the slices.
 - About 8,500 of the top's cells were hold buffers in r16, most of them on scan paths behind
   a clock insertion of about 500 ps; r19 was not counted.
 
