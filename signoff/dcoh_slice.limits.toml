@@ -31,3 +31,8 @@ name = "wrck"
 modes = ["func", "shift", "bist", "wrapper"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 53% utilization of the routed cell and macro area, 107.1 um square
+[[goal]]
+figure = "die_area_um2"
+max = 11500

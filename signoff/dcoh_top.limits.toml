@@ -91,3 +91,8 @@ min = 3.96
 [[goal]]
 figure = "bench_device_read_latency"
 max = 9
+
+# outline at RTL freeze: four slices at 53% utilization, 12 um channel, 81.6 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 67500
