@@ -121,12 +121,12 @@ check-machine:
 	@[ -d $(PLATFORM_DIR) ] || { echo "the ASAP7 platform is missing at $(PLATFORM_DIR)"; exit 1; }
 
 # CI
-# A step is not run when the step it needs has failed. CI never places the top, so the top's
-# floorplan is checked only where the build folder already holds a placed top, which is first
-# brought up to date.
-CI_STEPS := bench design-dcoh_slice synth-dcoh_slice floorplan-dcoh_slice pdn-dcoh_slice place-dcoh_slice \
-  check-place-dcoh_slice check-floorplan-dcoh_slice check-floorplan-dcoh_top equiv-dcoh_slice \
-  early-dcoh_slice synth-dcoh_top early-dcoh_top
+# Two lanes run side by side: the bench with its mutants, and the slice's layout to placement
+# with its checks and both early sign-off runs. A step is not run when the step it needs has
+# failed. CI never places the top, so the top's floorplan is checked only where the build
+# folder already holds a placed top, which is first brought up to date.
+CI_LANES := bench,design-dcoh_slice \
+  synth-dcoh_slice,floorplan-dcoh_slice,pdn-dcoh_slice,place-dcoh_slice,check-place-dcoh_slice,check-floorplan-dcoh_slice,check-floorplan-dcoh_top,equiv-dcoh_slice,early-dcoh_slice,synth-dcoh_top,early-dcoh_top
 needs.floorplan-dcoh_slice := synth-dcoh_slice
 needs.pdn-dcoh_slice := floorplan-dcoh_slice
 needs.place-dcoh_slice := pdn-dcoh_slice
@@ -137,35 +137,12 @@ needs.equiv-dcoh_slice := place-dcoh_slice
 needs.early-dcoh_slice := place-dcoh_slice
 needs.early-dcoh_top := synth-dcoh_top
 only_with.check-floorplan-dcoh_top := $(BUILD)/dcoh_top/place.odb
+ci_entry = $(subst $(space),$(comma),$(foreach step,$(subst $(comma),$(space),$(1)),$(step):$(needs.$(step)):$(only_with.$(step))))
+space := $(subst ,, )
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failed_steps=; summary=; begin=$$(date +%s); \
-	for entry in $(foreach step,$(CI_STEPS),$(step):$(needs.$(step)):$(only_with.$(step))); do \
-	  IFS=: read -r step need only_with <<< "$$entry"; \
-	  start=$$(date +%s); \
-	  if [ -n "$$only_with" ] && [ ! -e "$$only_with" ]; then \
-	    summary+=$$(printf '%-28s left out, no %s' $$step "$${only_with#$(CURDIR)/}")$$'\n'; \
-	    continue; \
-	  elif [ -n "$$need" ] && [[ " $$failed_steps " == *" $$need "* ]]; then \
-	    result="not run"; \
-	  else \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
-	  fi; \
-	  if [ "$$result" = passed ]; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    failed_steps="$$failed_steps $$step"; \
-	  fi; \
-	  summary+=$$(printf '%-28s %-8s %5d s' $$step "$$result" $$(( $$(date +%s) - start )))$$'\n'; \
-	done; \
-	echo; \
-	echo "CI summary, $(THREADS) threads, $$(( $$(date +%s) - begin )) s"; \
-	printf '%s' "$$summary"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@scripts/ci.sh $(BUILD)/ci $(THREADS) $(foreach lane,$(CI_LANES),$(call ci_entry,$(lane)))
 
 # protocol models
 .PHONY: model
