@@ -259,6 +259,13 @@ falls on a track. The grid script gives each net's M6 straps with their count, f
 strap below the centre line to its mirror image, so the straps map onto themselves too
 whatever room the core's top row leaves above the last one.
 
+The outline was frozen with the RTL, and the specification's limits now hold it as a goal of
+at most 11,500 um\ :sup:`2` for the slice's die. The routed slice of run r19 has
+5,958 um\ :sup:`2` of cells and macros (54.2% of its 10,992 um\ :sup:`2` core). At 53% that
+asks for a core of 11,242 um\ :sup:`2`, a 106.0 um square, and with the 0.576 um margin on each
+side the die is a 107.1 um square of 11,470 um\ :sup:`2`, which the goal rounds up. The
+layout's 106.016 um square (11,239 um\ :sup:`2`) is 2.3% under it.
+
 Slice placement
 ~~~~~~~~~~~~~~~
 
@@ -279,21 +286,29 @@ supply straps run through it. The slice routes on M1 to M6.
 Top outline
 ~~~~~~~~~~~
 
-The top is 210 x 260 um. Slices 0 and 1 form the south row, and slices 2 and 3 form the north
-row, mirrored about the x axis, so every slice's pins face the spine between the rows. With
-the estimated slice and a 0.54 um margin at each die edge, the outline divides as follows.
+The top is 223.328 x 294.688 um (run r19). Slices 0 and 1 form the south row, and slices 2
+and 3 form the north row, mirrored about the x axis, so every slice's pins face the spine
+between the rows. The floorplan script derives the outline from the slice's abstract and the
+top's synthesized cells, with a 0.576 um margin at each die edge.
 
-=========  ==========================================  ===========================
-dimension  division (um)                               result
-=========  ==========================================  ===========================
-width      0.54 + 100.896 + channel + 100.896 + 0.54   channel of 7.1 um (at most
-                                                       12 um is allowed)
-height     0.54 + 100.896 + spine + 100.896 + 0.54     spine of 57.1 um
-=========  ==========================================  ===========================
+=========  ==============================================  ===========================
+dimension  division (um)                                   result
+=========  ==============================================  ===========================
+width      0.576 + 106.016 + channel + 106.016 + 0.576     channel of 10.144 um (at
+                                                           most 12 um is allowed)
+height     0.576 + 106.016 + spine + 106.016 + 0.576       spine of 81.504 um
+=========  ==============================================  ===========================
 
-The channel carries the clock trunk and its buffers, which need about 6 um. So a slice up to
-101.4 um fits the 210 um width, and a larger one widens the top and its bump array. A smaller
-slice widens the channel up to 12 um and then leaves a margin at the west and east edges.
+The channel is set to 9.984 um and widened to put the east slices' origins on a 0.192 um
+grid, which holds their M5 pins and M6 straps on the top's tracks in both orientations. It
+carries the clock trunk and its buffers, which need about 6 um. The spine holds the top's
+own cells at 55% utilization, with 22% allowed for repair buffers and the clock tree, and the
+two recall SRAMs with their halos.
+
+The specification's limits hold the top's die to at most 67,500 um\ :sup:`2`. That is four
+slices at the goal's 107.1 um with the full 12 um channel and an 81.6 um spine:
+(2 x 107.1 + 12) x (2 x 107.1 + 81.6) um, or 226.2 x 295.8 um and 66,910 um\ :sup:`2`, rounded
+up to leave room for the die margins. The layout's 65,812 um\ :sup:`2` is 2.5% under it.
 
 The accelerator ports enter on the west edge at the spine, with the skid registers, the
 per-slice queues and the crossbar at the spine's west end. The host link ports enter on the
@@ -330,8 +345,8 @@ unbuffered wire. A hundred micrometres of M6 or M7 with a strong driver costs un
 which the port budgets below cover. M6 is horizontal with a pitch of 0.064 um (from the kit's
 technology LEF).
 
-The M6 band has a third of the slice's 1,577 M6 tracks, so 526 tracks over 33.6 um. The
-slice's M6 straps take about 14% of them, which leaves about 450 for the top. The buses that
+The M6 band has a third of the slice's 1,656 M6 tracks, so 552 tracks over 35.3 um. The
+slice's M6 straps take about 14% of them, which leaves about 475 for the top. The buses that
 run along the spine are counted from the specification's Slice boundary table. Between the
 crossbar at the west end and each slice run 66 wires (request, valid and credit). Between the
 host queues at the east end and each slice run 85 wires (snoop, snoop decision and
@@ -349,15 +364,15 @@ middle of slice 1                   crossbar to slice 1, host queues to slices 0
                                     middle to slice 1
 ==================================  ===================================================  =====
 
-The worst cut uses 246 of about 450 tracks, 55%. If the buses of both rows were pushed into
+The worst cut uses 246 of about 475 tracks, 52%. If the buses of both rows were pushed into
 one band, its worst cut would carry 492 wires, which does not fit, so the top's floorplan must
 keep the north row's buses out of the south band and the reverse.
 
-M7 is vertical with the same pitch. Over the south row the two slices give 201.8 um, or
-3,153 tracks. The top's M7 power stripes take about 13% of them, which leaves about 2,740. The
+M7 is vertical with the same pitch. Over the south row the two slices give 212.0 um, or
+3,313 tracks. The top's M7 power stripes take about 13% of them, which leaves about 2,880. The
 memory buses need 1,416 wires (for each port, a 64-bit command with valid and credit, and a
 write-back of 28 address bits, 256 data bits, valid and last, with its credit and
-``mc_credit_init``), so they use 52% of the free tracks. The AXI4-Lite, test and clock wires
+``mc_credit_init``), so they use 49% of the free tracks. The AXI4-Lite, test and clock wires
 (146) run up the channel.
 
 
@@ -403,9 +418,10 @@ the accelerator and host ports have more. The wrapper port is not timed in ``shi
 Power grid
 ----------
 
-Bumps sit on a 50 um array over the 210 x 260 um top, centred on the die, at x = 30, 80, 130
-and 180 um and y = 30, 80, 130, 180 and 230 um. That is 20 bumps, alternating VDD and VSS in
-both directions, so 10 of each. The middle row runs along the spine.
+Bumps sit on a 50 um array over the 223.328 x 294.688 um top, centred on the die, at
+x = 36.664, 86.664, 136.664 and 186.664 um and y = 47.344, 97.344, 147.344, 197.344 and
+247.344 um. That is 20 bumps, alternating VDD and VSS in both directions, so 10 of each. The
+middle row runs along the spine's centre line.
 
 =========  ==========  ========  ==========  ==================================================
 layer      direction   owner     width (um)  placement
@@ -497,9 +513,9 @@ and write-back registers (2,200). Flops are about half of the top's cells, so it
 come out above the 16,000 estimate.
 
 =============  ============  ======  ===============================  ===================  ====================
-scan bits      clock         chains  flops per chain (estimate)       shift of one load    flops per chain (r11)
+scan bits      clock         chains  flops per chain (estimate)       shift of one load    flops per chain (r19)
 =============  ============  ======  ===============================  ===================  ====================
-``[7:0]``      ``clk``       8       1,000                            10 us                1,267 to 1,268
+``[7:0]``      ``clk``       8       1,000                            10 us                1,285 to 1,286
 ``[8]``        ``csr_clk``   1       100                              1 us                 51
 ``[9]``        ``wrck``      1       25                               0.3 us               25
 ``[17:10]``    ``clk``       8       2,100 (525 in each slice)        21 us                2,824 to 2,828
