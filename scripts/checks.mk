@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release
+CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release grid-plan
 
 include tools/checks.mk
 
@@ -249,6 +249,31 @@ check-power-sources:
 check-power-sources-bad:
 	@$(call expect_failure,power-sources,python3 scripts/power_sources.py --check \
 	  --sources tests/cases/power_sources_grid.toml --config tests/cases/power_sources_stale.toml,power sources)
+
+# supply straps of the routed levels, against the planned grid
+# The tables come from the special nets of each level's final DEF. GRID_LAYOUTS points at
+# another build's layouts, and GRID_SOURCE names them in the tables.
+GRID_LAYOUTS ?= $(BUILD)
+GRID_OUT ?= $(BUILD)/grid
+GRID_PLAN := doc/power_grid.rst
+GRID_SOURCE ?=
+grid_straps = python3 scripts/grid_straps.py --level dcoh_slice $(1)/dcoh_slice/final.def \
+  --level dcoh_top $(1)/dcoh_top/final.def --join dcoh_top dcoh_slice M6
+grid_cases = tests/cases/grid_straps
+
+.PHONY: grid-tables
+grid-tables:
+	@$(call grid_straps,$(GRID_LAYOUTS)) --out $(GRID_OUT) $(if $(GRID_SOURCE),--source '$(GRID_SOURCE)')
+
+check-grid-plan:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call grid_straps,$(GRID_LAYOUTS)) --plan $(GRID_PLAN) | tee $(CHECKS_OUT)/grid_plan.log
+
+check-grid-plan-bad:
+	@$(call expect_failure,grid-plan,python3 scripts/grid_straps.py --level block $(grid_cases)/block.def \
+	  --level top $(grid_cases)/top.def --join top block M6 --plan $(grid_cases)/plan_wrong_pitch.rst,grid plan block VSS M6)
+	@$(call expect_failure,grid-plan-joins,python3 scripts/grid_straps.py --level block $(grid_cases)/block.def \
+	  --level top $(grid_cases)/top_unmirrored.def --join top block M6 --plan $(grid_cases)/plan.rst,grid joins)
 
 # pictures of the static IR drop of each level, from its sign-off run
 # The colour bar ends at each level's share of the drop.
