@@ -275,15 +275,23 @@ check-grid-plan-bad:
 	@$(call expect_failure,grid-plan-joins,python3 scripts/grid_straps.py --level block $(grid_cases)/block.def \
 	  --level top $(grid_cases)/top_unmirrored.def --join top block M6 --plan $(grid_cases)/plan.rst,grid joins)
 
-# pictures of the static IR drop of each level, from its sign-off run
-# The colour bar ends at each level's share of the drop.
+# pictures of the static IR drop at peak power, from the sign-off runs
+# The colour bar ends at each level's share of the drop, and the agent's at the flat limit.
+# The agent's picture places each slice's own map as the top places the slice, mirrored in
+# the north row, and adds the top's drop at that slice.
 IR_MAP_FULL_SCALE.dcoh_slice := 0.6
 IR_MAP_FULL_SCALE.dcoh_top := 1.8
 IR_MAP_SCALE.dcoh_slice := 0.8
 IR_MAP_SCALE.dcoh_top := 1.5
+IR_MAP_SCALE.agent := 1.0
+IR_MAP_RUN.dcoh_slice = $(FLAT_SLICE_RUN)
+IR_MAP_RUN.dcoh_top = $(FLAT_TOP_RUN)
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(CHECKS_OUT)
-	@$(foreach level,$(LEVELS),python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$(level)/ir --supply $(FLAT_IR_SUPPLY) \
+	@$(foreach level,$(LEVELS),python3 scripts/ir_map.py --ir $(IR_MAP_RUN.$(level))/ir --supply $(FLAT_IR_SUPPLY) \
 	  --full-scale $(IR_MAP_FULL_SCALE.$(level)) --scale $(IR_MAP_SCALE.$(level)) \
 	  --out $(CHECKS_OUT)/$(level)_ir.png;)
+	@python3 scripts/agent_ir_map.py --top-run $(FLAT_TOP_RUN) --block-run $(FLAT_SLICE_RUN) --block-master dcoh_slice \
+	  --block-instances 'g_slice\[\d\]\.u_slice' --copies 4 --supply $(FLAT_IR_SUPPLY) --full-scale $(FLAT_IR_LIMIT) \
+	  --scale $(IR_MAP_SCALE.agent) --out $(CHECKS_OUT)/dcoh_agent_ir.png
