@@ -212,14 +212,14 @@ def tabulate(units, vias, wiring):
     for (net, layer, kind, width, direction), segments in sorted(
             groups.items(), key=lambda entry: (layer_order(entry[0][1]), entry[0][0], entry[0][2], entry[0][3])):
         if kind == "patch":
-            straps.append({"net": net, "layer": layer, "kind": kind, "direction": "-", "width": "-",
-                           "count": str(len(segments)), "pitch": "-", "off pitch": "-", "first": "-", "last": "-",
-                           "extent": "-", "segments": str(len(segments))})
+            straps.append({"net": net, "layer": layer, "kind": kind, "direction": "", "width": "",
+                           "count": str(len(segments)), "pitch": "", "off pitch": "", "first": "", "last": "",
+                           "extent": "", "segments": str(len(segments))})
             continue
         centres = sorted({segment[0] for segment in segments})
         pitch, off_pitch = pitch_of(centres)
         straps.append({"net": net, "layer": layer, "kind": kind, "direction": direction, "width": um(width),
-                       "count": str(len(centres)), "pitch": um(pitch) if pitch else "-",
+                       "count": str(len(centres)), "pitch": um(pitch) if pitch else "",
                        "off pitch": str(off_pitch), "first": um(centres[0]), "last": um(centres[-1]),
                        "extent": f"{um(min(s[1] for s in segments))} to {um(max(s[2] for s in segments))}",
                        "segments": str(len(segments))})
@@ -327,9 +327,13 @@ def write_tables(level, source, units, die, straps, arrays, joined, out):
     title = f"Supply straps of {level}"
     die_text = f"{die[2] / units:.3f} x {die[3] / units:.3f} um"
     text = [title, "=" * len(title), "",
-            f"Written by scripts/grid_straps.py from the special nets of {source} (die {die_text}).",
-            "Coordinates are in um from the die's lower left corner. A strap's first and last are the",
-            "centre lines of its first and last strap, and its extent runs along the strap.", "",
+            f"Written by scripts/grid_straps.py (make grid-tables) from the special nets of {source}.",
+            f"The die is {die_text}.",
+            "Coordinates are in um from the die's lower left corner. First and last are the centre lines of",
+            "the first and last strap, the extent runs along the straps, and a strap cut in pieces counts",
+            "once in count and once a piece in segments. Off pitch counts the straps that miss the grid",
+            "that the pitch starts at the first strap. Patches are fill shapes of the grid generator,",
+            "counted only.", "",
             rst_table(straps, ("net", "layer", "kind", "direction", "width", "count", "pitch", "off pitch", "first",
                                "last", "extent", "segments")),
             "", "Via arrays", "----------", "",
