@@ -403,6 +403,8 @@ the accelerator and host ports have more. The wrapper port is not timed in ``shi
 Power grid
 ----------
 
+The grid as built, its bumps and its measured drops are in the document Margarite-DCOH power grid.
+
 Bumps sit on a 50 um array over the 210 x 260 um top, centred on the die, at x = 30, 80, 130
 and 180 um and y = 30, 80, 130, 180 and 230 um. That is 20 bumps, alternating VDD and VSS in
 both directions, so 10 of each. The middle row runs along the spine.
