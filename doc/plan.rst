@@ -418,6 +418,8 @@ the accelerator and host ports have more. The wrapper port is not timed in ``shi
 Power grid
 ----------
 
+The grid as built, its bumps and its measured drops are in the document Margarite-DCOH power grid.
+
 Bumps sit on a 50 um array over the 223.328 x 294.688 um top, centred on the die, at
 x = 36.664, 86.664, 136.664 and 186.664 um and y = 47.344, 97.344, 147.344, 197.344 and
 247.344 um. That is 20 bumps, alternating VDD and VSS in both directions, so 10 of each. The
