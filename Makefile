@@ -201,6 +201,30 @@ signoff-dcoh_top: gds-dcoh_top
 power-sources: pdn-dcoh_top
 	python3 scripts/power_sources.py --sources $(BUILD)/dcoh_top/power_sources.toml --config signoff/dcoh_top.toml
 
+# hand-off views for chip integration
+# The layouts come from the same stages as make signoff. Netlists, parasitics, constraints and
+# gate-level logs come from each level's passing sign-off run, which make signoff must have
+# left, and the grid tables and IR maps from HANDOFF_TARGETS. A run that ended in SIGNOFF OPEN
+# is refused unless HANDOFF_ACCEPT_OPEN=1, and the summary then names its failed checks.
+# HANDOFF_PENDING is a test aid: the targets it names are not made and their files are left
+# out, and the summary marks the hand-off incomplete.
+HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_TARGETS ?= grid-tables ir-maps
+HANDOFF_PENDING ?=
+HANDOFF_ACCEPT_OPEN ?=
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+handoff_run = $(HANDOFF_PYTHON) scripts/handoff.py --build $(1) --out $(1)/handoff \
+  $(if $(HANDOFF_ACCEPT_OPEN),--accept-open) --pending $(HANDOFF_PENDING)
+
+.PHONY: handoff
+handoff: gds-dcoh_slice abstract-dcoh_slice gds-dcoh_top
+	@rm -rf $(HANDOFF_OUT)
+	@$(call handoff_run,$(BUILD)) --runs-only
+	@for target in $(filter-out $(HANDOFF_PENDING),$(HANDOFF_TARGETS)); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL handoff: make $$target failed"; exit 1; }; \
+	done
+	@$(call handoff_run,$(BUILD))
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
