@@ -216,7 +216,7 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 handoff_run = $(HANDOFF_PYTHON) scripts/handoff.py --build $(1) --out $(1)/handoff \
   $(if $(HANDOFF_ACCEPT_OPEN),--accept-open) --pending $(HANDOFF_PENDING)
 
-.PHONY: handoff
+.PHONY: handoff handoff-bad
 handoff: gds-dcoh_slice abstract-dcoh_slice gds-dcoh_top
 	@rm -rf $(HANDOFF_OUT)
 	@$(call handoff_run,$(BUILD)) --runs-only
@@ -225,7 +225,28 @@ handoff: gds-dcoh_slice abstract-dcoh_slice gds-dcoh_top
 	done
 	@$(call handoff_run,$(BUILD))
 
+# A failed run, a run older than its inputs and a missing run must each stop the hand-off
+# before it writes anything.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff_case = rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)/signoff $(CHECKS_OUT)/bad; \
+  cp -r tests/cases/$(1)/. $(HANDOFF_BAD)/signoff/; \
+  result=0; $(call handoff_run,$(HANDOFF_BAD)) > $(CHECKS_OUT)/bad/$(1).log 2>&1 || result=$$?; \
+  cat $(CHECKS_OUT)/bad/$(1).log; \
+  if [ $$result -ne 0 ] && grep -q '^FAIL handoff $(2)' $(CHECKS_OUT)/bad/$(1).log \
+    && grep -q '^FAIL handoff dcoh_top: no sign-off report' $(CHECKS_OUT)/bad/$(1).log \
+    && [ ! -e $(HANDOFF_BAD)/handoff ]; then \
+    echo "handoff fails on $(1), as it must"; \
+  else \
+    echo "handoff does not fail on $(1) (exit $$result), log in $(CHECKS_OUT)/bad/$(1).log"; exit 1; \
+  fi
+
+handoff-bad:
+	@$(call handoff_case,handoff_failed_run,dcoh_slice: .*ended in SIGNOFF FAIL)
+	@$(call handoff_case,handoff_stale_run,dcoh_slice: .*judged other files)
+	@rm -rf $(HANDOFF_BAD)
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include scripts/checks.mk
+checks-bad: handoff-bad
