@@ -135,6 +135,7 @@ both levels. It closes with a count of passed and failed steps. Other targets:
 |---|---|
 | `make route` | both levels through routing, fill and GDS, slice first, with the slice's views for the top |
 | `make signoff` | every level to GDS, the sign-off command on each, slice first, then `make checks`; with `SIGNOFF_FLAGS=--record` the runs write their figures to `runs/signoff.csv` |
+| `make handoff` | `build/handoff/` with the views that chip integration reads, listed in `MANIFEST.tsv` and `SUMMARY.md`, from the GDS and abstract stages and each level's passing sign-off run, so it follows `make signoff`. A missing, failed or stale run fails it, and an OPEN one is taken only with `HANDOFF_ACCEPT_OPEN=1` (`make handoff-bad` shows the failures) |
 | `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, four-state reset, skew, flat timing, flat IR, the top's feed points, the slices' reset inputs |
 | `make checks-bad` | each own check on its bad case in `tests/cases`, where it must fail |
 | `make ir-maps` | pictures of the static IR drop from both sign-off runs |
