@@ -158,6 +158,8 @@ place and never copied.
 - `doc/plan.rst`: the implementation plan, with the floorplan, clocking, grid and the
   derivation of sizes and margins, and the measured figures beside the estimates.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/integration.rst`: placing the agent in a chip, with its floorplan, pins, clocks,
+  resets, power hook-up, test access, timing views and throughput.
 - `doc/models.rst`: the protocol models, what they cover and leave out, and their findings.
 - `runs/`: the run table, a record of each run that decided something, and `signoff.csv`, the
   figures of the last recorded sign-off runs.
