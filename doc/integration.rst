@@ -10,8 +10,8 @@ its two SRAMs, the four memory ports and the register block. Its signal pins lie
 east and south edges, it routes its signals on M1 to M7, and M8 and M9 carry a dense supply
 mesh that takes power from 20 bumps over the block. The core runs at 850 MHz on ``clk``.
 
-The block owner hands over the GDS, the abstract views, the slice's Liberty views at the slow,
-typical and fast corners, the netlists, parasitics, constraints for each mode, the grid
+The block owner hands over the GDS, the slice's abstract LEF and its Liberty views at the
+slow, typical and fast corners, the netlists, parasitics, constraints for each mode, the grid
 definition and the IR maps. ``make handoff`` collects them into ``build/handoff/`` with a
 manifest. Port functions and protocols are specified in the *Margarite-DCOH interface
 specification*, and the derivation of sizes and margins is in the *Margarite-DCOH
