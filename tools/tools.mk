@@ -56,6 +56,20 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@cp constraints/$*.sdc $(BUILD)/$*/synth.sdc
 	@cp $(BUILD)/$*/synth/netlist.v $@
 
+# synthesis with the modules kept, for the cells of each unit
+# The run writes its netlist and reports into units/, beside the flat run's synth/.
+$(BUILD)/%/units/netlist.v: $(BUILD)/%/synth.stamp tools/unit_cells.tcl
+	@echo "synthesis of $* with its modules kept, log in $(BUILD)/$*/units/synth.log"
+	@rm -rf $(BUILD)/$*/units
+	@mkdir -p $(BUILD)/$*/units
+	@$(synth_settings) \
+	SYNTH_OUT=$(BUILD)/$*/units \
+	SYNTH_NETLIST=$(BUILD)/$*/units/kept.v \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/unit_cells.tcl > $(BUILD)/$*/units/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
+	@mv $(BUILD)/$*/units/kept.v $@
+
 # placed design gate
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, a macro out of
 # place and an unconnected supply pin.
