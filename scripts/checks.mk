@@ -14,7 +14,7 @@ include tools/checks.mk
 
 .PHONY: checks checks-bad checks-netlists $(foreach name,$(CHECK_NAMES),check-$(name) check-$(name)-bad)
 checks: $(addprefix check-,$(CHECK_NAMES))
-checks-bad: $(foreach name,$(CHECK_NAMES),check-$(name)-bad)
+checks-bad: $(foreach name,$(CHECK_NAMES),check-$(name)-bad) unit-cells-bad
 
 # make functions
 # first_of gives the first file that exists, or else the last one named, whose absence the
@@ -262,3 +262,25 @@ ir-maps:
 	@$(foreach level,$(LEVELS),python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/$(level)/ir --supply $(FLAT_IR_SUPPLY) \
 	  --full-scale $(IR_MAP_FULL_SCALE.$(level)) --scale $(IR_MAP_SCALE.$(level)) \
 	  --out $(CHECKS_OUT)/$(level)_ir.png;)
+
+# cells of each unit at synthesis
+# A second synthesis keeps the modules, and its total must match the flat netlist's.
+UNIT_MACROS.dcoh_slice := $(MACROS_dcoh_slice)
+UNIT_MACROS.dcoh_top := $(MACROS_dcoh_top) $(BLACKBOXES_dcoh_top)
+UNIT_TOLERANCE := 2
+
+.PHONY: unit-cells unit-cells-bad
+unit-cells: $(foreach level,$(LEVELS),$(BUILD)/$(level)/units/netlist.v $(BUILD)/$(level)/synth.v)
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/unit_cells.log
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/unit_cells.py --level $(level) \
+	  --netlist $(BUILD)/$(level)/units/netlist.v --flat $(BUILD)/$(level)/synth.v \
+	  --units scripts/units/$(level).txt --macros $(UNIT_MACROS.$(level)) --tolerance $(UNIT_TOLERANCE) \
+	  --table $(CHECKS_OUT)/$(level)_units.rst | tee -a $(CHECKS_OUT)/unit_cells.log || status=1;) \
+	exit $$status
+
+unit-cells-bad:
+	@$(call expect_failure,unit-cells,python3 scripts/unit_cells.py --level lost_cells \
+	  --netlist tests/cases/unit_cells_lost/kept.v --flat tests/cases/unit_cells_lost/flat.v \
+	  --units tests/cases/unit_cells_lost/units.txt --tolerance $(UNIT_TOLERANCE),lost_cells: the kept hierarchy)
