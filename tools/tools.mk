@@ -17,6 +17,12 @@ LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
 # left with nothing to act on.
 LAYOUT_SDC_MISSES := STA-03[56][0-9]|STA-047[0-9]
 
+# Names that the layout tool gives the cells that it adds, as class:pattern by the step that
+# adds them (scripts/growth.tcl): hold and setup repair, electrical repair, logic rebuilt by
+# setup repair, the clock tree builder and the port buffer command.
+LAYOUT_ADDED_NAMES := hold:hold* setup:rebuffer* electrical:load_slew* logic:remap* clock:clkbuf_* \
+  port:input* port:output*
+
 SYNTH_EFFORT ?= medium
 EQUIV_WALL ?= 900
 
