@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release
+CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release growth
 
 include tools/checks.mk
 
@@ -284,3 +284,28 @@ unit-cells-bad:
 	@$(call expect_failure,unit-cells,python3 scripts/unit_cells.py --level lost_cells \
 	  --netlist tests/cases/unit_cells_lost/kept.v --flat tests/cases/unit_cells_lost/flat.v \
 	  --units tests/cases/unit_cells_lost/units.txt --tolerance $(UNIT_TOLERANCE),lost_cells: the kept hierarchy)
+
+# cells added by layout, by class
+# Each added cell is classed by its name, from the flow's scripts or the layout tool
+# (tools/tools.mk), and its wires must bear the class out. GROWTH_LAYOUT names another build
+# folder, such as a release's.
+GROWTH_LAYOUT ?= $(BUILD)
+GROWTH_FLOW_NAMES := clock:*_clock_buffer clock:*_branch_buffer_* clock:*_clock_pad* clock:csr_clk_pad* \
+  scan_enable:scan_enable_tree_* port:scan_out_buffer_* port:*_buffer*
+growth_env = GROWTH_LEVEL=$(1) GROWTH_CLOCKS="$(2)" GROWTH_PHYSICAL="$(PHYSICAL_CELLS)" \
+  GROWTH_NAMES="$(GROWTH_FLOW_NAMES) $(LAYOUT_ADDED_NAMES)" GROWTH_SCAN_ENABLE=scan_en \
+  GROWTH_BLOCK_SCAN_INPUTS='scan_in*'
+
+check-growth:
+	@status=0; \
+	$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
+	  { $(call layout_check,$(call growth_env,$(level),$(CLOCKS_$(level))) \
+	    GROWTH_DB=$(GROWTH_LAYOUT)/$(level)/final.odb GROWTH_SYNTH=$(GROWTH_LAYOUT)/$(level)/synth.v \
+	    GROWTH_REPORT=$(CHECKS_OUT)/$(level)/growth.rpt,scripts/growth.tcl,$(CHECKS_OUT)/$(level)/growth.log); } \
+	  && cat $(CHECKS_OUT)/$(level)/growth.rpt || status=1;) \
+	exit $$status
+
+check-growth-bad:
+	@$(call expect_failure,growth,$(call growth_env,stray_cell,clk) GROWTH_DB=tests/cases/growth_stray_cell.def \
+	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_cell.v \
+	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth.rpt timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/growth.tcl,cells of no class)
