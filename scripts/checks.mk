@@ -301,7 +301,7 @@ check-growth:
 	$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
 	  { $(call layout_check,$(call growth_env,$(level),$(CLOCKS_$(level))) \
 	    GROWTH_DB=$(GROWTH_LAYOUT)/$(level)/final.odb GROWTH_SYNTH=$(GROWTH_LAYOUT)/$(level)/synth.v \
-	    GROWTH_REPORT=$(CHECKS_OUT)/$(level)/growth.rpt,scripts/growth.tcl,$(CHECKS_OUT)/$(level)/growth.log); } \
+	    GROWTH_REPORT=$(CHECKS_OUT)/$(level)/growth.rpt GROWTH_CELLS=$(CHECKS_OUT)/$(level)/growth_cells.tsv,scripts/growth.tcl,$(CHECKS_OUT)/$(level)/growth.log); } \
 	  && cat $(CHECKS_OUT)/$(level)/growth.rpt || status=1;) \
 	exit $$status
 

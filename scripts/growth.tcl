@@ -275,6 +275,7 @@ set counts [dict create]
 set areas [dict create]
 set scan_only [dict create]
 set functional_ends [dict create]
+set listing {}
 set unclassified {}
 set misfits {}
 foreach {class title} $classes {
@@ -350,6 +351,7 @@ foreach inst $added {
     }
   }
   dict incr counts $class
+  lappend listing "$name\t$master\t$class"
   dict set areas $class [expr {[dict get $areas $class] + [[$inst getMaster] getWidth] *
     [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
 }
@@ -380,6 +382,13 @@ foreach {ends count} [lsort -stride 2 -index 1 -integer -decreasing $functional_
 }
 close $report
 puts [exec cat $::env(GROWTH_REPORT)]
+
+# Each added cell with its class, for power and area sums
+if {[info exists ::env(GROWTH_CELLS)] && $::env(GROWTH_CELLS) ne ""} {
+  set cells [open $::env(GROWTH_CELLS) w]
+  puts $cells [join $listing "\n"]
+  close $cells
+}
 
 result [expr {[llength $unclassified] == 0}] "cells of no class: [llength $unclassified]\
   [join [lrange $unclassified 0 9] {, }]"
