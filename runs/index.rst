@@ -219,3 +219,13 @@ cell and macro area inside the core.
      - 0
      - 7,093 (top)
      - `r20 <r20_top_after_slice.rst>`_
+   * - r21
+     - slice, top
+     - synthesis with modules kept; r19 and r20 layouts read; clock tree stage without hold repair
+     -
+     -
+     - -29.0 (slice), -41.1 (top), fast corner before hold repair
+     -
+     -
+     - 4,204 (slice); 7,093 (top)
+     - `r21 <r21_growth_and_hold.rst>`_
