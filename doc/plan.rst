@@ -62,6 +62,42 @@ slice       ``request_queue``               held and waiting requests, one linke
 ==========  ==============================  ===============================================================
 
 
+The synthesized netlists replace these estimates (run record *r21: cells by unit at
+synthesis, growth to the routed layouts by class, and the hold diagnosis*). With
+``TRACKER_ENTRIES`` at 48 the slice has 21,150 cells and the top 30,812 of its own. The plan
+gave no figure for each unit, so the estimates in the table are derived from its flop counts
+(section Test) at 5.7 cells a flop in the slice and 2 in the top, and units without a flop
+count share the rest. The corrected sizes are the synthesized counts, rounded to ten.
+
+=====  ============================  =============  =========  =============================================
+level  unit                          estimate       corrected  why the two differ
+                                     (derived)
+=====  ============================  =============  =========  =============================================
+slice  ``conflict_tracker``          8,230          2,220      20 flops an entry, not 45: the sweep state
+                                                               of each entry lives in ``flip_sequencer``
+slice  ``flip_sequencer``            4,850 for the  5,670      line pointer, request count and its adders
+                                     four units                for each of 48 entries, and 48-way selects
+slice  ``bias_lookup``               together       910
+slice  ``test_port``, BIST, March                   910
+slice  macro wrappers                               270
+slice  ``request_queue``             8,000          8,190      near, with 1,976 flops and the grouped
+                                                               gates' load selects
+slice  ``dcoh_slice``'s own logic    2,930          2,980      input buffer and snoop slots
+top    ``req_xbar``                  4,100          5,200      skid and output registers not counted
+top    ``recall_buffer``             4,400          11,340     write stages, a 64-entry line compare and
+                                                               64-way selects
+top    ``mc_port`` (4)               4,400          3,490      plain buffer registers, 1.5 cells a flop
+top    ``h2d_queue``                 3,100 for the  2,270
+top    ``d2h_queue``                 six units      3,490      five 34-bit slots for each slice, one select
+top    ``csr_regs``                  together       590
+top    ``test_port``, BIST, March                   910
+top    macro wrappers                               1,050      BIST multiplexers on 256 data bits
+top    ``dcoh_top``'s own logic                     2,470      inverters behind registered outputs
+=====  ============================  =============  =========  =============================================
+
+The kit's flops have only an inverted output, so an inverter follows most registers whose
+value is read, which the cells-per-flop ratios above did not foresee.
+
 Address map
 -----------
 
