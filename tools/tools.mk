@@ -17,6 +17,12 @@ LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
 # left with nothing to act on.
 LAYOUT_SDC_MISSES := STA-03[56][0-9]|STA-047[0-9]
 
+# Names that the layout tool gives the cells that it adds, as class:pattern by the step that
+# adds them (scripts/growth.tcl): hold and setup repair, electrical repair, logic rebuilt by
+# setup repair, the clock tree builder and the port buffer command.
+LAYOUT_ADDED_NAMES := hold:hold* setup:rebuffer* electrical:load_slew* logic:remap* clock:clkbuf_* \
+  port:input* port:output*
+
 SYNTH_EFFORT ?= medium
 EQUIV_WALL ?= 900
 
@@ -55,6 +61,20 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@grep -E '\[FLOW-04[0-2]\]|SLVT share' $(BUILD)/$*/synth/synth.log
 	@cp constraints/$*.sdc $(BUILD)/$*/synth.sdc
 	@cp $(BUILD)/$*/synth/netlist.v $@
+
+# synthesis with the modules kept, for the cells of each unit
+# The run writes its netlist and reports into units/, beside the flat run's synth/.
+$(BUILD)/%/units/netlist.v: $(BUILD)/%/synth.stamp tools/unit_cells.tcl
+	@echo "synthesis of $* with its modules kept, log in $(BUILD)/$*/units/synth.log"
+	@rm -rf $(BUILD)/$*/units
+	@mkdir -p $(BUILD)/$*/units
+	@$(synth_settings) \
+	SYNTH_OUT=$(BUILD)/$*/units \
+	SYNTH_NETLIST=$(BUILD)/$*/units/kept.v \
+	SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/unit_cells.tcl > $(BUILD)/$*/units/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/units/synth.log; exit 1; }
+	@mv $(BUILD)/$*/units/kept.v $@
 
 # placed design gate
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, a macro out of
