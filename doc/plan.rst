@@ -370,8 +370,8 @@ south, at the channel      scan, wrapper port,     52      M5, M7
 =========================  ======================  ======  =============
 
 Each memory pin lies on the M7 track of its own wire, which comes straight down over the
-slice, so adjacent tracks can hold pins. Each slice has 257 pins: 227 signals to the top, 18
-scan bits, six wrapper port signals and six clocks, resets and test controls.
+slice, so adjacent tracks can hold pins. Each slice has 256 signal pins (run r19): 226 signals
+to the top, 18 scan bits, six wrapper port signals and six clocks, resets and test controls.
 
 Tracks over the slices
 ~~~~~~~~~~~~~~~~~~~~~~
