@@ -166,7 +166,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-dcoh_slice: gds-dcoh_slice abstract-dcoh_slice
+signoff-dcoh_slice: gds-dcoh_slice
 	@$(call signoff_level,dcoh_slice)
 
 signoff-dcoh_top: gds-dcoh_top
