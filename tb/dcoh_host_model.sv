@@ -49,7 +49,7 @@ module dcoh_host_model (
     bit on_channel;
   } job_t;
 
-  byte cache [logic [27:0]];
+  line_values_t cache [logic [16:0]];
   job_t jobs [$];
   logic [27:0] open_snoops [logic [7:0]];
   logic [7:0] next_snoop_tag = '0;
@@ -116,8 +116,8 @@ module dcoh_host_model (
     bit beat_swap;
     logic [27:0] key;
     key = line;
-    if (cache.exists(key))
-      line_state = cache[key];
+    if (line_known(cache, key))
+      line_state = byte'(line_value(cache, key));
     else
       line_state = ($urandom_range(999) < host_dirty_permille) ? OWNED_DIRTY : OWNED_CLEAN;
     place = PLACE_RANDOM;
@@ -128,8 +128,8 @@ module dcoh_host_model (
       junk_beat = place == PLACE_JUNK_BEAT;
       host_plan.delete(key);
     end
-    cache[key] = NOT_OWNED;
-    host_requested_at[key] = cycle;
+    set_line_value(cache, key, NOT_OWNED);
+    set_line_value(host_requested_at, key, cycle);
 
     job = '0;
     job.serial = next_serial;
@@ -188,7 +188,7 @@ module dcoh_host_model (
     jobs[index].next++;
     jobs[index].ready_at = cycle + $urandom_range(host_step_gap_max);
     if (jobs[index].steps[jobs[index].next - 1] == STEP_RESPONSE)
-      host_responded_at[jobs[index].line] = cycle;
+      set_line_value(host_responded_at, jobs[index].line, cycle);
     if (jobs[index].next == jobs[index].count)
       jobs.delete(index);
   endfunction
@@ -279,8 +279,8 @@ module dcoh_host_model (
       if (d2h_rsp_valid === 1'b1 && d2h_rsp_ready && open_snoops.exists(d2h_rsp_tag)) begin
         logic [27:0] key;
         key = open_snoops[d2h_rsp_tag];
-        cache[key] = ($urandom_range(999) < host_snoop_dirty_permille) ? OWNED_DIRTY : OWNED_CLEAN;
-        host_answered_at[key] = cycle;
+        set_line_value(cache, key, ($urandom_range(999) < host_snoop_dirty_permille) ? OWNED_DIRTY : OWNED_CLEAN);
+        set_line_value(host_answered_at, key, cycle);
         open_snoops.delete(d2h_rsp_tag);
       end
 

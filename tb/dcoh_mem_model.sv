@@ -34,7 +34,7 @@ module dcoh_mem_model #(
   access_t wb_entries [$];
   bit wb_partial = 1'b0;
   bit started = 1'b0;
-  longint unsigned last_order [logic [27:0]];
+  line_values_t last_order [logic [16:0]];
 
   // credits owed to the agent, and the agent's count as we see it
   int cmd_owed = 0;
@@ -56,9 +56,9 @@ module dcoh_mem_model #(
   endfunction
 
   function automatic void perform(access_t access);
-    if (last_order.exists(access.line) && last_order[access.line] > access.order)
+    if (line_known(last_order, access.line) && line_value(last_order, access.line) > access.order)
       fail($sformatf("memory port %0d performed an access to line %07h out of its order", PORT, access.line));
-    last_order[access.line] = access.order;
+    set_line_value(last_order, access.line, access.order);
     if (access.write)
       mem_image[access.line] = access.data;
   endfunction

@@ -39,7 +39,7 @@ package dcoh_ref_model;
   int released [GRANULES];
   int waiting [GRANULES];
   bit cleared [GRANULES];
-  bit line_released [logic [27:0]];
+  line_values_t line_released [logic [16:0]];
   int extra_allowed [logic [27:0]];
   int open_entries [logic [27:0]];
 
@@ -138,15 +138,15 @@ package dcoh_ref_model;
 
   // line bookkeeping
   function automatic void release_line(logic [27:0] line);
-    if (!(line_released.exists(line) && line_released[line])) begin
-      line_released[line] = 1'b1;
+    if (!(line_known(line_released, line) && line_value(line_released, line) != 0)) begin
+      set_line_value(line_released, line, 1);
       released[granule_of(line)]++;
     end
   endfunction
 
   function automatic void host_takes_line(logic [27:0] line);
-    if (line_released.exists(line) && line_released[line]) begin
-      line_released[line] = 1'b0;
+    if (line_known(line_released, line) && line_value(line_released, line) != 0) begin
+      set_line_value(line_released, line, 0);
       released[granule_of(line)]--;
     end
   endfunction

@@ -21,7 +21,7 @@ module dcoh_slice_tests;
 
   function automatic bit flips_finished();
     foreach (snooped[i])
-      if (!host_answered_at.exists(snooped[i]))
+      if (!line_known(host_answered_at, snooped[i]))
         return 1'b0;
     foreach (flipping[k])
       if (state[flipping[k]] != G_DEVICE || waiting[flipping[k]] != 0)
@@ -220,7 +220,8 @@ module dcoh_slice_tests;
     do begin
       ready = 1'b1;
       foreach (snooped[i])
-        if (!host_requested_at.exists(snooped[i]) || host_requested_at[snooped[i]] <= host_answered_at[snooped[i]])
+        if (!line_known(host_requested_at, snooped[i]) ||
+            line_value(host_requested_at, snooped[i]) <= line_value(host_answered_at, snooped[i]))
           ready = 1'b0;
       if (!ready) begin
         tick();
@@ -266,7 +267,7 @@ module dcoh_slice_tests;
     host_delay_min = 0;
     host_delay_max = 2;
     waited = 0;
-    while (!(flips_finished() && host_answered_at.exists(late_snoop)) && waited < 6000) begin
+    while (!(flips_finished() && line_known(host_answered_at, late_snoop)) && waited < 6000) begin
       tick();
       waited++;
     end
@@ -289,7 +290,7 @@ module dcoh_slice_tests;
     host_snoop_queue.push_back(line_in(flipping[2], 50));
     waited = 0;
     while ((acc_queue[0].size() != 0 || waiting[flipping[3]] != 0 ||
-            !host_answered_at.exists(line_in(flipping[2], 50))) && waited < 1000) begin
+            !line_known(host_answered_at, line_in(flipping[2], 50))) && waited < 1000) begin
       tick();
       waited++;
     end

@@ -619,11 +619,11 @@ module dcoh_tb;
   task automatic wait_host_event(input logic [27:0] line, input int which, input int limit, input string what);
     int waited = 0;
     forever begin
-      if (which == 0 && host_requested_at.exists(line))
+      if (which == 0 && line_known(host_requested_at, line))
         return;
-      if (which == 1 && host_responded_at.exists(line))
+      if (which == 1 && line_known(host_responded_at, line))
         return;
-      if (which == 2 && host_answered_at.exists(line))
+      if (which == 2 && line_known(host_answered_at, line))
         return;
       @(posedge clk);
       waited++;
@@ -659,19 +659,19 @@ module dcoh_tb;
   endtask
 
   function automatic bit host_owns(logic [27:0] line);
-    return u_host.cache.exists(line) && u_host.cache[line] != 0;
+    return line_known(u_host.cache, line) && line_value(u_host.cache, line) != 0;
   endfunction
 
   // Opens d2h_rsp_ready once the flip's own request of the line has been answered, or after
   // 300 cycles, because a flip may also wait for the answer before it asks for the line.
   task automatic release_answer(input logic [27:0] line, input string what);
     int waited = 0;
-    while (!host_responded_at.exists(line) && waited < 300) begin
+    while (!line_known(host_responded_at, line) && waited < 300) begin
       @(posedge clk);
       waited++;
     end
     tick(20);
-    note($sformatf("%s released %0s, %0d lines of the flip asked for", what, host_responded_at.exists(line) ?
+    note($sformatf("%s released %0s, %0d lines of the flip asked for", what, line_known(host_responded_at, line) ?
                    "after the flip's own request of the line was answered" :
                    "with the flip's own request of the line not yet answered", next_line[granule_of(line)]));
     host_rsp_ready_permille = 1000;
@@ -680,11 +680,12 @@ module dcoh_tb;
 
   // after its flip, a snooped line was asked for again once the host had the answer
   function automatic void expect_request_after_answer(logic [27:0] line, logic [16:0] granule, string what);
-    if (!host_answered_at.exists(line))
+    if (!line_known(host_answered_at, line))
       fail($sformatf("%s: the snoop of %s was never answered", what, line_text(line)));
-    else if (!host_requested_at.exists(line) || host_requested_at[line] <= host_answered_at[line])
+    else if (!line_known(host_requested_at, line) ||
+             line_value(host_requested_at, line) <= line_value(host_answered_at, line))
       fail($sformatf("%s: no ownership request for %s after its snoop answer at cycle %0d", what, line_text(line),
-                     host_answered_at[line]));
+                     line_value(host_answered_at, line)));
     if (!is_device(granule))
       fail($sformatf("%s: granule %05h did not reach device bias", what, granule));
     if (host_owns(line))
@@ -1053,7 +1054,7 @@ module dcoh_tb;
     wait_host_event(held_line, 1, 12000, "dirty response of the held line");
     host_snoop_queue.push_back(held_line);
     tick(80);
-    if (host_answered_at.exists(held_line))
+    if (line_known(host_answered_at, held_line))
       fail("snoop answered before the dirty line's data was written back");
     host_data_hold.delete(held_line);
 
@@ -1160,7 +1161,7 @@ module dcoh_tb;
     tick(10);
     request_and_snoop(0, line_in(device_granule, 1500), snoop_line, offset, distance);
     tick(40);
-    behind = !host_answered_at.exists(snoop_line);
+    behind = !line_known(host_answered_at, snoop_line);
     mem_stall[0] = 1'b0;
     wait_idle(400, "order probe");
   endtask

@@ -66,6 +66,24 @@ package dcoh_tb_pkg;
     return {granule, offset[10:0]};
   endfunction
 
+  // Tables of a value per line keep one array of lines for each granule met, because a search
+  // over every line of a run costs more than the rest of the bench. A slot holds its value plus
+  // one, so that zero marks a line never set.
+  typedef longint unsigned line_values_t [LINES_PER_GRANULE];
+
+  function automatic bit line_known(ref line_values_t values [logic [16:0]], input logic [27:0] line);
+    return values.exists(granule_of(line)) && values[granule_of(line)][line[10:0]] != 0;
+  endfunction
+
+  function automatic longint unsigned line_value(ref line_values_t values [logic [16:0]], input logic [27:0] line);
+    return values[granule_of(line)][line[10:0]] - 1;
+  endfunction
+
+  function automatic void set_line_value(ref line_values_t values [logic [16:0]], input logic [27:0] line,
+                                         input longint unsigned value);
+    values[granule_of(line)][line[10:0]] = value + 1;
+  endfunction
+
   // requests carry a bench-wide number in their tag and user fields
   int unsigned next_id = 1;
 
@@ -156,9 +174,9 @@ package dcoh_tb_pkg;
   // host status, read by the sequences
   int host_jobs = 0;
   int host_snoops_open = 0;
-  longint unsigned host_requested_at [logic [27:0]];
-  longint unsigned host_responded_at [logic [27:0]];
-  longint unsigned host_answered_at [logic [27:0]];
+  line_values_t host_requested_at [logic [16:0]];
+  line_values_t host_responded_at [logic [16:0]];
+  line_values_t host_answered_at [logic [16:0]];
 
   // memory controller knobs
   int mem_cmd_depth [PORTS] = '{default: 16};
