@@ -219,3 +219,13 @@ cell and macro area inside the core.
      - 0
      - 7,093 (top)
      - `r20 <r20_top_after_slice.rst>`_
+   * - r22
+     - slice, top
+     - bench, coverage and mutants (bench time, per-line tables by granule)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r22 <r22_bench_time.rst>`_
