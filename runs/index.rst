@@ -229,3 +229,13 @@ cell and macro area inside the core.
      -
      - 4,204 (slice); 7,093 (top)
      - `r21 <r21_growth_and_hold.rst>`_
+   * - r22
+     - slice, top
+     - bench, coverage and mutants (bench time, per-line tables by granule)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r22 <r22_bench_time.rst>`_
