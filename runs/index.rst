@@ -239,3 +239,13 @@ cell and macro area inside the core.
      -
      -
      - `r22 <r22_bench_time.rst>`_
+   * - r23
+     - slice, top
+     - release trial from a fresh clone of commit d30d2d0 (old bench): both SIGNOFF PASS under the release bars
+     - +80.6 (slice); +97.3 (top); +80.5 (flat)
+     - 0
+     - +12.4 (slice); +9.7 (top); +9.7 (flat)
+     - 0
+     - 0
+     - 4,204 (slice); 7,093 (top)
+     - `r23 <r23_release_trial.rst>`_
