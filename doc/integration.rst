@@ -20,8 +20,10 @@ implementation plan*. These notes give what the chip needs beyond them.
 Every figure below names the run that made it. Run r19 signed off the slice and run r20 the
 top, on the layouts of commit 0e92a71, at commit c5e3b5c. Figures from the project's own
 checks (``make checks``) were taken on the same layouts and are listed under r19, except the
-flat IR check, which read r20's top run. Power and IR drop are estimates, as are timing
-figures through the SRAMs (see Estimates and open items).
+flat IR check, which read r20's top run. Release 1.0 (commit 5983459, run r24) was built
+from a fresh clone and its layouts are byte for byte those of r19 and r20, and its sign-off
+runs and own checks gave the same figures, the bench's time aside. Power and IR drop are
+estimates, as are timing figures through the SRAMs (see Estimates and open items).
 
 
 Floorplan

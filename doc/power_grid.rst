@@ -11,7 +11,8 @@ its own under the same M7 stripes.
 
 Coordinates below are in micrometres from the lower left corner of each level's own die.
 They are those of the signed-off layouts, run r19 for the slice (106.016 um square) and run
-r20 for the top (223.328 x 294.688 um).
+r20 for the top (223.328 x 294.688 um). The layouts of release 1.0 (run r24) are byte for byte
+the same, and its runs gave the same drops.
 
 
 Layers

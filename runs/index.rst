@@ -249,3 +249,13 @@ cell and macro area inside the core.
      - 0
      - 4,204 (slice); 7,093 (top)
      - `r23 <r23_release_trial.rst>`_
+   * - r24
+     - slice, top
+     - release 1.0 at commit 5983459 from a fresh clone: both SIGNOFF PASS under the release bars, own checks, hand-off build
+     - +80.6 (slice); +97.3 (top); +80.5 (flat)
+     - 0
+     - +12.4 (slice); +9.7 (top); +9.7 (flat)
+     - 0
+     - 0
+     - 4,204 (slice); 7,093 (top)
+     - `r24 <r24_release_1_0.rst>`_
