@@ -259,3 +259,13 @@ cell and macro area inside the core.
      - 0
      - 4,204 (slice); 7,093 (top)
      - `r24 <r24_release_1_0.rst>`_
+   * - r25
+     - slice, top
+     - figures recorded at commit 5983459 from a fresh clone (both SIGNOFF PASS with --record); CI in 657 s
+     - +80.6 (slice); +97.3 (top)
+     - 0
+     - +12.4 (slice); +9.7 (top)
+     - 0
+     - 0
+     - 4,204 (slice); 7,093 (top)
+     - `r25 <r25_record_and_ci.rst>`_
