@@ -90,8 +90,9 @@ wire fits in a gap. Below M8 every layer holds the agent's own wiring. A chip wi
 cross the agent's area must go round it.
 
 The project writes an abstract LEF for the slice alone, and none for the top. Until one
-exists, the chip takes the outline and pins from the top's final DEF and treats M1 to M9 as
-blocked over the whole outline, with the VDD and VSS bumps as its only supply connections (see
+exists, the chip takes the outline and pins from the top's GDS, whose pin shapes carry the
+port names, or from the final DEF of the layout (``build/dcoh_top/final.def``, which ``make
+handoff`` does not collect), and treats M1 to M9 as blocked over the whole outline, with the VDD and VSS bumps as its only supply connections (see
 Power). A top-level abstract (a ``CLASS BLOCK`` of 223.328 x 294.688 um with the DEF's pins
 and obstructions over M1 to M9) is open for the block owner.
 
@@ -479,10 +480,10 @@ ports                                clock              maximum outside the agen
 
 The constraints of both levels call the procedure ``at_mean_arrival``, which the sign-off
 command installs, to pick each clock's reference register, so they read only where it is
-installed. The sign-off
-run writes the resolved constraints of every mode and corner (``effective.sdc``), in which the
-reference register is named. Which of the two forms ``make handoff`` ships is open for the
-block owner to state in its manifest.
+installed. The sign-off run writes the resolved constraints of every mode and corner
+(``effective.sdc``), in which the reference register is named, and ``make handoff`` ships
+those of the slow corner for each mode (``sdc/<level>.<mode>.sdc``). The typical and fast
+corners' files differ from them only in the reference register.
 
 For the chip's timing, the top is read from its netlist with the parasitics of the corner, and
 each slice either from its Liberty view of that corner or as its own netlist with its
@@ -564,8 +565,6 @@ The following figures rest on estimates, and the following views are not yet del
   power figure and every IR drop above is an estimate.
 - The kit has no layout for the SRAMs, so the GDS holds them as empty cells. The chip needs
   the real macros' layouts and views, and then timing, power and IR drop must be run again.
-- There is no abstract LEF and no Liberty view of the top. The chip reads the top's DEF, GDS,
+- There is no abstract LEF and no Liberty view of the top. The chip reads the top's GDS,
   netlist and parasitics instead, as above. Both views are open for the block owner.
-- The constraints need the sign-off command's procedure unless the resolved constraints are
-  shipped, as stated under Timing views and constraints.
 - The flat timing check covers ``func`` only. The other modes are signed off level by level.
