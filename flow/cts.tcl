@@ -1,6 +1,6 @@
 # Clock trees
 
-set ::env(LOAD_DB) $::env(BUILD_DIR)/place.odb
+set ::env(LOAD_DB) $::env(PLACED_DB)
 set ::env(CORNERS) $::env(REPAIR_CORNERS)
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
@@ -114,6 +114,14 @@ if {[info exists ::env(CTS_TCL)]} {
   source $::env(CTS_TCL)
 }
 
+# Registers behind the host and accelerator inputs
+if {[info exists ::env(PORT_CLOCK_INPUTS)]} {
+  source $::env(FLOW_DIR)/port_clocks.tcl
+}
+
+# Scan chains in the tree's order
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -131,7 +139,14 @@ foreach net [$block getNets] {
 }
 with_test_mode_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# The chain order is judged on the links as hold repair would find them. That run has a
+# folder and a stamp of its own (make order-LEVEL), so its database is never routed.
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+} else {
+  source $::env(FLOW_DIR)/scan_links.tcl
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -139,6 +154,9 @@ global_connect
 estimate_parasitics -placement
 report_cts -out_file $reports/cts.rpt
 report_stage cts
+if {$::env(CTS_HOLD_REPAIR)} {
+  source $::env(FLOW_DIR)/scan_links.tcl
+}
 
 write_db $::env(BUILD_DIR)/cts.odb
 write_def $::env(BUILD_DIR)/cts.def

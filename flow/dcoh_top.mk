@@ -70,6 +70,10 @@ export CTS_MAX_SKEW = 30
 export CTS_BLOCK_SINKS = dcoh_slice
 export CTS_TCL = $(FLOW_DIR)/top_cts.tcl
 export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_R
+# The registers behind the host and accelerator inputs are clocked 45 ps ahead of the mean at
+# the slow corner (24 ps at the fast one), inside the clock check's 58.8 ps.
+export PORT_CLOCK_INPUTS = acc_* h2d_* d2h_*
+export PORT_CLOCK_OFFSET = 45
 export SETUP_MARGIN = 30
 export HOLD_MARGIN = 10
 

@@ -103,9 +103,23 @@ $(SLICE_ABSTRACT)/dcoh_slice.lef: $(LAYOUT_BUILD)/dcoh_slice/abstract.stamp
 	  $(call layout_stage,dcoh_slice,abstract) CORNER=$$corner LAYOUT_LOG=abstract_$$corner || exit 1; \
 	done
 
+# Chain order judged before routing
+# The clock tree stage is run again without hold repair, in a folder and with a stamp of its
+# own, and reports each chain link's hold slack by where its clock paths part. Nothing routes
+# from that folder.
+judge_pass = BUILD_DIR=$(LAYOUT_BUILD)/$(1)/order PLACED_DB=$(LAYOUT_BUILD)/$(1)/place.odb CTS_HOLD_REPAIR=0
+.PHONY: order-%
+order-%: $(LAYOUT_BUILD)/%/order/cts.odb ;
+
+$(LAYOUT_BUILD)/%/order/cts.stamp: $(LAYOUT_BUILD)/%/place.odb FORCE
+	@$(call layout_stamp,$*,cts) $(call judge_pass,$*)
+
+$(LAYOUT_BUILD)/%/order/cts.odb: $(LAYOUT_BUILD)/%/order/cts.stamp
+	@$(call layout_stage,$*,cts) $(call judge_pass,$*)
+
 # The top places the hardened slice by its abstract and merges the slice's own GDS
 $(addprefix $(LAYOUT_BUILD)/dcoh_top/,floorplan.stamp pdn.stamp place.stamp cts.stamp route.stamp \
-  eco.stamp final.stamp): $(SLICE_ABSTRACT)/dcoh_slice.lef
+  eco.stamp final.stamp order/cts.stamp): $(SLICE_ABSTRACT)/dcoh_slice.lef
 $(LAYOUT_BUILD)/dcoh_top/gds.stamp: $(LAYOUT_BUILD)/dcoh_slice/final.gds
 
 # The top is timed and routed over the routed slice alone. Its stages after placement route
@@ -135,6 +149,8 @@ include $(LAYOUT_FLOW_DIR)/$(LAYOUT_LEVEL).mk
 export NUM_CORES = $(THREADS)
 export FLOW_DIR PLATFORM_DIR SLICE_ABSTRACT SLICE_VIEW_STAGE
 export BUILD_DIR = $(LAYOUT_BUILD)/$(LAYOUT_LEVEL)
+export PLACED_DB ?= $(BUILD_DIR)/place.odb
+export CTS_HOLD_REPAIR ?= 1
 export NETLIST ?= $(BUILD_DIR)/synth.v
 export SDC_FILE ?= $(LAYOUT_ROOT)/constraints/$(LAYOUT_LEVEL).sdc
 export CORNER ?= slow
@@ -179,7 +195,8 @@ floorplan_inputs = $(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tc
 pdn_inputs = $(BUILD_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(PDN_TCL)
 place_inputs = $(BUILD_DIR)/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PIN_PLACEMENT_TCL)
 corner_libs = $(sort $(foreach corner,$(REPAIR_CORNERS),$(subst @CORNER@,$(corner),$(ADDITIONAL_LIBS))))
-cts_inputs = $(BUILD_DIR)/place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(CTS_TCL) $(corner_libs)
+cts_inputs = $(PLACED_DB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(CTS_TCL) $(corner_libs) \
+  $(FLOW_DIR)/scan_tree.tcl $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_links.tcl $(FLOW_DIR)/port_clocks.tcl
 route_inputs = $(BUILD_DIR)/cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/report.tcl $(corner_libs)
 eco_inputs = $(BUILD_DIR)/route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report.tcl $(corner_libs) $(LAYOUT_ECO_TCL)
 final_inputs = $(BUILD_DIR)/eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(corner_libs)
