@@ -343,7 +343,12 @@ def check_band(checker, design, settings):
                    f"wants {fraction:.3f} of them")
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def check_scan(checker, design, masters, settings):
+    """Traces each chain from its scan input and returns the order, one row a stage."""
     specs = []
     for entry in need(settings, "SCAN_CHAINS").split():
         clock, count, first = entry.split(":")
@@ -357,12 +362,18 @@ def check_scan(checker, design, masters, settings):
             pin_nets[(instance, pin)] = net_name
     scan_flops = {name for name, component in components.items()
                   if component["master"].startswith("SDF")}
+    latches = {name for name, component in components.items()
+               if component["master"].startswith("DLL")}
+    blocks = {name for name, component in components.items()
+              if masters[component["master"]]["class"] == "BLOCK"}
 
     def direction(instance, pin):
         return masters[components[instance]["master"]]["pins"].get(pin, "INOUT")
 
     def followers(net_name, out_pin):
-        """Next SI pins and the scan output port reached from a net, through buffers and inverters."""
+        """Next stages and the scan output port reached from a net, through buffers and inverters.
+
+        A stage is a scan flop's SI, a lock-up latch's D or a block's scan input."""
         found, reached_out, seen = [], False, set()
         frontier = [net_name]
         for _ in range(64):
@@ -375,7 +386,12 @@ def check_scan(checker, design, masters, settings):
                     if instance == "PIN":
                         reached_out |= pin == out_pin
                     elif pin == "SI" and instance in scan_flops:
-                        found.append(instance)
+                        found.append(("register", instance, pin))
+                    elif pin == "D" and instance in latches:
+                        found.append(("latch", instance, pin))
+                    elif instance in blocks:
+                        if re.fullmatch(r"scan_in\[\d+\]", pin):
+                            found.append(("block", instance, pin))
                     elif direction(instance, pin) == "INPUT":
                         master = masters[components[instance]["master"]]
                         inputs = [p for p, d in master["pins"].items() if d == "INPUT"]
@@ -402,64 +418,151 @@ def check_scan(checker, design, masters, settings):
             net_name = pin_nets.get((instance, source)) if source else None
         return None
 
+    # Chains of the level's own registers come from the settings. Any other scan input port
+    # starts a chain that only passes through blocks, as the top wires the slices' chains.
+    own_bits = {first + index: clock for clock, count, first in specs for index in range(count)}
+    port_bits = [int(match.group(1)) for match in (re.fullmatch(r"scan_in\[(\d+)\]", name) for name in pins)
+                 if match]
+    through_bits = sorted(bit for bit in port_bits if bit not in own_bits)
+
     chained = {}
     lengths = defaultdict(list)
+    order = []
     stitched = 0
+    passed_through = 0
+    block_orders = set()
     problems = []
-    for clock, count, first in specs:
-        for bit in range(first, first + count):
-            in_pin, out_pin = f"scan_in[{bit}]", f"scan_out[{bit}]"
-            if in_pin not in pins or out_pin not in pins:
-                problems.append(f"chain {bit}: port missing")
+    for bit in sorted(own_bits) + through_bits:
+        clock = own_bits.get(bit)
+        in_pin, out_pin = f"scan_in[{bit}]", f"scan_out[{bit}]"
+        if in_pin not in pins or out_pin not in pins:
+            problems.append(f"chain {bit}: port missing")
+            continue
+        net_name, length, last, complete = pins[in_pin]["net"], 0, None, False
+        entered = []
+        while True:
+            if net_name not in nets:
+                problems.append(f"chain {bit}: net {net_name} missing")
+                break
+            found, reached_out = followers(net_name, out_pin)
+            if reached_out and not found:
+                complete = True
+                break
+            if len(found) != 1:
+                problems.append(f"chain {bit}: {len(found)} next stages after {plain(last or in_pin)}")
+                break
+            kind, instance, pin = found[0]
+            key = (instance, pin) if kind == "block" else instance
+            if key in chained:
+                problems.append(f"chain {bit}: {plain(instance)} {pin} already in chain {chained[key]}")
+                break
+            chained[key] = bit
+
+            if kind == "block":
+                if clock:
+                    problems.append(f"chain {bit} enters block {plain(instance)}")
+                entered.append(plain(instance))
+                order.append((bit, "-", f"{plain(instance)}/{pin}", "-", "block"))
+                exit_pin = pin.replace("scan_in", "scan_out")
+                if (instance, exit_pin) not in pin_nets:
+                    problems.append(f"chain {bit}: {plain(instance)} {exit_pin} drives nothing")
+                    break
+                net_name = pin_nets[(instance, exit_pin)]
                 continue
-            net_name, length, last = pins[in_pin]["net"], 0, None
-            while True:
-                if net_name not in nets:
-                    problems.append(f"chain {bit}: net {net_name} missing")
-                    break
-                found, reached_out = followers(net_name, out_pin)
-                if reached_out and not found:
-                    stitched += 1
-                    break
-                if len(found) != 1:
-                    problems.append(f"chain {bit}: {len(found)} next stages after {last or in_pin}")
-                    break
-                flop = found[0]
-                if flop in chained:
-                    problems.append(f"chain {bit}: {flop} already in chain {chained[flop]}")
-                    break
-                chained[flop] = bit
+
+            # A through chain carries no cell of the level, lock-up latches included.
+            stage_clock = clock_of(instance)
+            if clock is None:
+                problems.append(f"chain {bit}: {kind} {plain(instance)} on a hop between blocks")
+            elif stage_clock != clock:
+                problems.append(f"chain {bit}: {kind} {plain(instance)} is clocked by {stage_clock}, not {clock}")
+            if kind == "register":
                 length += 1
-                if clock_of(flop) != clock:
-                    problems.append(f"chain {bit}: {flop} is clocked by {clock_of(flop)}, not {clock}")
-                last = flop
-                if (flop, "QN") not in pin_nets:
-                    problems.append(f"chain {bit}: {flop} drives nothing")
-                    break
-                net_name = pin_nets[(flop, "QN")]
-            lengths[clock].append(length)
-            if last and any(fnmatch.fnmatchcase(last.replace("\\", ""), pattern) for pattern in sync_patterns):
-                problems.append(f"chain {bit} ends on a synchronizer's first stage {last}")
+                last = instance
+                order.append((bit, str(length), plain(instance), stage_clock or "-", "register"))
+                output = "QN"
+            else:
+                order.append((bit, "-", plain(instance), stage_clock or "-", "latch"))
+                output = "Q"
+            if (instance, output) not in pin_nets:
+                problems.append(f"chain {bit}: {plain(instance)} drives nothing")
+                break
+            net_name = pin_nets[(instance, output)]
+
+        if clock is None:
+            if complete and not entered:
+                problems.append(f"chain {bit} is in no SCAN_CHAINS entry and passes no block")
+            passed_through += complete
+            block_orders.add(" > ".join(entered))
+            continue
+        stitched += complete
+        lengths[clock].append(length)
+        if last and any(fnmatch.fnmatchcase(plain(last), pattern) for pattern in sync_patterns):
+            problems.append(f"chain {bit} ends on a synchronizer's first stage {plain(last)}")
+
     loose = scan_flops - set(chained)
     if loose:
-        problems.append(f"{len(loose)} scan flops in no chain, such as {sorted(loose)[0]}")
+        problems.append(f"{len(loose)} scan flops in no chain, such as {plain(sorted(loose)[0])}")
+    stray = sorted(name for name in latches - set(chained) if plain(name).startswith("scan_lockup_"))
+    if stray:
+        problems.append(f"{len(stray)} lock-up latches in no chain, such as {plain(stray[0])}")
+    for block in sorted(blocks):
+        master = masters[components[block]["master"]]
+        unchained = [pin for pin in master["pins"] if re.fullmatch(r"scan_in\[\d+\]", pin)
+                     and (block, pin) not in chained]
+        if unchained:
+            problems.append(f"{plain(block)}: {len(unchained)} scan inputs in no chain, such as {unchained[0]}")
     for clock, values in lengths.items():
         if values and max(values) - min(values) > 1:
             problems.append(f"{clock} chains unbalanced ({min(values)} to {max(values)})")
+
     expected = sum(count for _, count, _ in specs)
     summary = ", ".join(f"{clock}: {' '.join(str(value) for value in values)}" for clock, values in lengths.items())
-    checker.result("scan chains", not problems and stitched == expected,
+    traced_latches = sum(1 for row in order if row[4] == "latch")
+    extra = ""
+    if traced_latches:
+        extra += f", {traced_latches} lock-up latches"
+    if through_bits:
+        extra += (f", {passed_through} of {len(through_bits)} chains through blocks "
+                  f"({' / '.join(sorted(block_orders))})")
+    checker.result("scan chains", not problems and stitched == expected and passed_through == len(through_bits),
                    f"{stitched} of {expected} chains stitched, "
-                   f"{len(chained)} flops (lengths {summary})" + ("; " + "; ".join(problems[:6]) if problems else ""))
+                   f"{sum(sum(values) for values in lengths.values())} flops (lengths {summary})"
+                   + extra + ("; " + "; ".join(problems[:6]) if problems else ""))
+    return sorted(order, key=lambda row: row[0])
+
+
+def write_order(path, order, def_file, passed):
+    with open(path, "w") as stream:
+        stream.write(f"# scan chain order of {def_file}, written by scripts/check_floorplan.py, "
+                     f"chain check {'PASS' if passed else 'FAIL'}\n")
+        stream.write("chain\tposition\tinstance\tclock\tkind\n")
+        for row in order:
+            stream.write("\t".join(str(value) for value in row) + "\n")
+
+
+CHECKS = ("utilization", "halos", "pin-sides", "orientation", "layers", "band", "chains")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", required=True, help="the level's flow settings (make include)")
-    parser.add_argument("--limits", required=True, help="the level's locked sign-off limits")
+    parser.add_argument("--limits", help="the level's locked sign-off limits, for the layers check")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro")
+    parser.add_argument("--only", nargs="+", choices=CHECKS, help="run these checks alone")
+    parser.add_argument("--order-out", help="scan chain order table to write (TSV)")
     arguments = parser.parse_args()
+    chosen = arguments.only or CHECKS
+    if arguments.order_out and "chains" not in chosen:
+        parser.error("--order-out needs the chains check")
+    if "layers" in chosen and not arguments.limits:
+        parser.error("the layers check needs --limits")
+    label = "floorplan" + (f" ({', '.join(arguments.only)})" if arguments.only else "")
+
+    # A table left from an earlier run must not outlive a run that cannot trace the chains.
+    if arguments.order_out:
+        Path(arguments.order_out).unlink(missing_ok=True)
 
     checker = Checker()
     try:
@@ -469,19 +572,29 @@ def main():
         missing = {component["master"] for component in design["components"].values()} - set(masters)
         if missing:
             raise Unreadable(f"no LEF for {', '.join(sorted(missing)[:5])}")
-        check_utilization(checker, design, masters, sites, settings)
-        check_halos(checker, design, masters, settings)
-        check_pin_sides(checker, design, settings)
-        check_orientation(checker, design, masters, settings)
-        check_layers(checker, design, settings, arguments.limits)
-        if "M6_BAND_FRACTION" in settings:
+        if "utilization" in chosen:
+            check_utilization(checker, design, masters, sites, settings)
+        if "halos" in chosen:
+            check_halos(checker, design, masters, settings)
+        if "pin-sides" in chosen:
+            check_pin_sides(checker, design, settings)
+        if "orientation" in chosen:
+            check_orientation(checker, design, masters, settings)
+        if "layers" in chosen:
+            check_layers(checker, design, settings, arguments.limits)
+        if "band" in chosen and "M6_BAND_FRACTION" in settings:
             check_band(checker, design, settings)
-        check_scan(checker, design, masters, settings)
+        if "chains" in chosen:
+            failed_before = checker.failed
+            order = check_scan(checker, design, masters, settings)
+            if arguments.order_out:
+                write_order(arguments.order_out, order, arguments.def_file, checker.failed == failed_before)
+                print(f"NOTE scan chain order of {len(order)} stages in {arguments.order_out}")
     except Unreadable as error:
         print(f"ERROR {error}")
-        print(f"floorplan: {checker.passed} passed, {checker.failed + 1} failed")
+        print(f"{label}: {checker.passed} passed, {checker.failed + 1} failed")
         return 2
-    print(f"floorplan: {checker.passed} passed, {checker.failed} failed")
+    print(f"{label}: {checker.passed} passed, {checker.failed} failed")
     return 1 if checker.failed else 0
 
 

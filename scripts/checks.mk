@@ -8,7 +8,8 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release grid-plan growth
+CHECK_NAMES := slvt utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
+  growth
 
 include tools/checks.mk
 
@@ -85,8 +86,8 @@ check-slvt-bad:
 SLICE_UTILIZATION := 53
 SLICE_SQUARE_PCT := 2
 SLICE_CHANNEL_UM := 12
-utilization_lefs.dcoh_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_slice)
-utilization_lefs.dcoh_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice.lef
+level_lefs.dcoh_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_slice)
+level_lefs.dcoh_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice.lef
 utilization_limits.dcoh_slice = --target $(SLICE_UTILIZATION) --square $(SLICE_SQUARE_PCT)
 utilization_limits.dcoh_top = --channel $(SLICE_CHANNEL_UM)
 
@@ -97,7 +98,7 @@ check-utilization:
 	$(foreach level,$(LEVELS),layout=$(call latest,$(level),def); \
 	  grown=$$([ "$${layout##*/}" = place.def ] || echo --utilization); \
 	  python3 scripts/check_utilization.py --level $(level) --def $$layout --settings flow/$(level).mk \
-	    --lef $(utilization_lefs.$(level)) $(utilization_limits.$(level)) $$grown \
+	    --lef $(level_lefs.$(level)) $(utilization_limits.$(level)) $$grown \
 	    | tee -a $(CHECKS_OUT)/utilization.log || status=1;) \
 	exit $$status
 
@@ -129,6 +130,27 @@ check-scan-bad:
 	@$(call expect_failure,scan,python3 scripts/scan_shift.py --top scan_broken \
 	  --netlist tests/cases/scan_broken_chain.v --kit-models $(KIT_CELL_MODELS) --chains 2 --clocks clk \
 	  --set scan_en=1 --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/bad/scan,chain 1)
+
+# scan chain order on the latest layout
+# The placed check traces the chains as placement stitched them. This traces them again on
+# the latest stage, through hold buffers and lock-up latches, and writes the order that test
+# pattern generation needs.
+chain_order = $(CHECKS_OUT)/$(1)/scan_chains.tsv
+chain_cases = tests/cases/scan_chains
+chain_case = python3 scripts/check_floorplan.py --only chains --def $(chain_cases)/$(1).def \
+  --settings $(chain_cases)/chains.mk --lef $(TECH_LEF) $(CELL_LEFS) --order-out $(CHECKS_OUT)/bad/scan_chains_$(1).tsv
+
+check-chains:
+	@status=0; \
+	$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
+	  python3 scripts/check_floorplan.py --only chains --def $(call latest,$(level),def) \
+	    --settings flow/$(level).mk --limits signoff/$(level).limits.toml --lef $(level_lefs.$(level)) \
+	    --order-out $(call chain_order,$(level)) | tee $(CHECKS_OUT)/$(level)/scan_chains.log || status=1;) \
+	exit $$status
+
+check-chains-bad:
+	@$(call expect_failure,chains,$(call chain_case,sync_end),chain 0 ends on a synchronizer)
+	@$(call expect_failure,chains-broken,$(call chain_case,broken),chain 1: 0 next stages after flop2)
 
 # control outputs after reset, in four states
 # clk and csr_clk run phase aligned, and wrck starts apart from both.
