@@ -346,10 +346,11 @@ unit-cells-bad:
 # folder, such as a release's.
 GROWTH_LAYOUT ?= $(BUILD)
 GROWTH_FLOW_NAMES := clock:*_clock_buffer clock:*_branch_buffer_* clock:*_clock_pad* clock:csr_clk_pad* \
-  scan_enable:scan_enable_tree_* port:scan_out_buffer_* port:*_buffer*
+  scan_enable:scan_enable_tree_* lockup:scan_lockup_* port:scan_out_buffer_* port:*_buffer*
+GROWTH_PORT_GROUPS := acc_* h2d_* d2h_* mc_* axil_*,csr_*
 growth_env = GROWTH_LEVEL=$(1) GROWTH_CLOCKS="$(2)" GROWTH_PHYSICAL="$(PHYSICAL_CELLS)" \
   GROWTH_NAMES="$(GROWTH_FLOW_NAMES) $(LAYOUT_ADDED_NAMES)" GROWTH_SCAN_ENABLE=scan_en \
-  GROWTH_BLOCK_SCAN_INPUTS='scan_in*'
+  GROWTH_BLOCK_SCAN_INPUTS='scan_in*' GROWTH_PORT_GROUPS='$(GROWTH_PORT_GROUPS)'
 
 check-growth:
 	@status=0; \
@@ -364,3 +365,7 @@ check-growth-bad:
 	@$(call expect_failure,growth,$(call growth_env,stray_cell,clk) GROWTH_DB=tests/cases/growth_stray_cell.def \
 	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_cell.v \
 	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth.rpt timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/growth.tcl,cells of no class)
+	@$(call expect_failure,growth-latch,$(call growth_env,stray_latch,clk) GROWTH_DB=tests/cases/growth_stray_latch.def \
+	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_latch.v \
+	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth_latch.rpt timeout $(CHECK_TIMEOUT) \
+	  $(LAYOUT_RUN) scripts/growth.tcl,disagree with their name: 1 scan_lockup_x)

@@ -88,6 +88,15 @@ proc is_register {inst} {
   return [matches [master_of $inst] {SDF* DFF* ICG* DHL* DLL*}]
 }
 
+proc is_lockup {inst} {
+  return [expr {[string match scan_lockup_* [$inst getName]] && [string match DLL* [master_of $inst]]}]
+}
+
+proc is_scan_port {name} {
+  return [expr {[string match $::env(GROWTH_BLOCK_SCAN_INPUTS) $name] || [string match scan_out* $name]
+    || $name eq $::env(GROWTH_SCAN_ENABLE)}]
+}
+
 proc signal_iterms {inst direction} {
   set iterms {}
   foreach iterm [$inst getITerms] {
@@ -173,7 +182,8 @@ dict for {name cell} $synthesized {
 # Load ends of a cell
 # The output is followed through added buffers and inverters up to the first other pin. An
 # end is a register's scan input (SI) or scan enable, another register pin, a port, a block's
-# pin or any other cell's pin.
+# pin or any other cell's pin. A lock-up latch's D counts as a scan input, and a scan output
+# port as a scan output.
 proc load_ends {inst} {
   global added_names
   set ends [dict create]
@@ -187,7 +197,11 @@ proc load_ends {inst} {
       }
       dict set seen [$net getName] 1
       foreach bterm [$net getBTerms] {
-        dict incr ends port
+        if {[string match scan_out* [$bterm getName]]} {
+          dict incr ends scan_output
+        } else {
+          dict incr ends port
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -206,7 +220,7 @@ proc load_ends {inst} {
           } else {
             dict incr ends block
           }
-        } elseif {[is_register $load] && $pin eq "SI"} {
+        } elseif {([is_register $load] && $pin eq "SI") || ([is_lockup $load] && $pin eq "D")} {
           dict incr ends scan_input
         } elseif {[is_register $load] && $pin eq "SE"} {
           dict incr ends scan_enable
@@ -225,7 +239,8 @@ proc load_ends {inst} {
 # A port on the cell's input or output, through added buffers and inverters
 proc reaches_port {inst} {
   global added_names
-  if {[dict exists [load_ends $inst] port]} {
+  set ends [load_ends $inst]
+  if {[dict exists $ends port] || [dict exists $ends scan_output]} {
     return 1
   }
   set seen [dict create]
@@ -256,6 +271,68 @@ proc reaches_port {inst} {
   return 0
 }
 
+# What drives a cell's input, back through buffers and inverters (only added ones, unless
+# any): an input port, a block's pin, a register or latch, or another cell
+proc input_source {inst {through added}} {
+  global added_names
+  set seen [dict create]
+  while {![dict exists $seen [$inst getName]]} {
+    dict set seen [$inst getName] 1
+    set inputs [list]
+    foreach iterm [signal_iterms $inst in] {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return {cell ""}
+    }
+    set net [[lindex $inputs 0] getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {cell ""}
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isBlock]} {
+      return [list block [[$driver getMTerm] getName]]
+    }
+    if {[is_register $source]} {
+      return [list register [$source getName]]
+    }
+    if {!([is_buffer $source] || [is_inverter $source])
+        || ($through eq "added" && ![dict exists $added_names [$source getName]])} {
+      return [list cell [$source getName]]
+    }
+    set inst $source
+  }
+  return {cell ""}
+}
+
+# Input ports by group, for the hold buffers behind them
+set port_groups {}
+foreach entry $::env(GROWTH_PORT_GROUPS) {
+  lappend port_groups [split $entry ,]
+}
+proc port_group {name} {
+  global port_groups
+  foreach patterns $port_groups {
+    if {[matches $name $patterns]} {
+      return [join $patterns " "]
+    }
+  }
+  return other
+}
+
 # Classes
 # Each added cell takes the class that its name gives, from the flow's own names or the
 # layout tool's, and its wires must agree with that class. A tie cell is known by its
@@ -270,7 +347,19 @@ set classes {
   port "port buffers"
   tie "tie cells"
   scan_enable "scan_en tree buffers"
+  lockup "lock-up latches"
 }
+
+# Parts of the hold classes
+# A scan-path hold buffer is placed by where its chain link starts and ends. A functional
+# one behind an input port is one whose input comes from a port other than a scan port
+# through added cells alone.
+set parts {
+  scan_hold {links "links between registers" hops "hops between slices" entries "entries from scan_in ports"
+    exits "exits to scan_out ports" other "other scan paths"}
+  functional_hold {input "behind input ports" elsewhere "elsewhere"}
+}
+set input_groups [concat [lmap patterns $port_groups {join $patterns " "}] other]
 set counts [dict create]
 set areas [dict create]
 set scan_only [dict create]
@@ -282,6 +371,11 @@ foreach {class title} $classes {
   dict set counts $class 0
   dict set areas $class 0.0
   dict set scan_only $class 0
+}
+foreach key [concat [dict keys [dict get $parts scan_hold]] [dict keys [dict get $parts functional_hold]] \
+    [lmap group $input_groups {string cat group: $group}]] {
+  dict set counts $key 0
+  dict set areas $key 0.0
 }
 
 foreach inst $added {
@@ -326,10 +420,46 @@ foreach inst $added {
     hold {
       set ends [load_ends $inst]
       set fits [expr {[is_buffer $inst] && !$on_clock && [dict size $ends] > 0}]
-      set class [expr {[dict keys $ends] eq "scan_input" ? "scan_hold" : "functional_hold"}]
-      if {$class eq "functional_hold"} {
-        dict incr functional_ends [join [lsort [dict keys $ends]] " and "]
+      set end_kinds [lsort [dict keys $ends]]
+      set class [expr {$end_kinds in {scan_input scan_output {scan_input scan_output}} ? "scan_hold" :
+        "functional_hold"}]
+      set groups {}
+      if {$class eq "scan_hold"} {
+        lassign [input_source $inst any] source source_name
+        if {"scan_output" in $end_kinds} {
+          set part exits
+        } elseif {$source eq "port" && [string match $::env(GROWTH_BLOCK_SCAN_INPUTS) $source_name]} {
+          set part entries
+        } elseif {$source eq "block"} {
+          set part hops
+        } elseif {$source eq "register"} {
+          set part links
+        } else {
+          set part other
+        }
+      } else {
+        dict incr functional_ends [join $end_kinds " and "]
+        lassign [input_source $inst] source source_name
+        if {$source eq "port" && ![is_scan_port $source_name]} {
+          set part input
+          set groups [list group:[port_group $source_name]]
+        } else {
+          set part elsewhere
+        }
       }
+    }
+    lockup {
+      # On a chain: from a register or a scan input port, to scan inputs or a scan output,
+      # and clocked
+      set ends [load_ends $inst]
+      lassign [input_source $inst any] source source_name
+      set clock_pin [$inst findITerm CLK]
+      set clocked [expr {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+        && [dict exists $clock_nets [[$clock_pin getNet] getName]]}]
+      set fits [expr {[is_lockup $inst] && !$on_clock && $clocked && [dict size $ends] > 0
+        && [lsort [dict keys $ends]] in {scan_input scan_output {scan_input scan_output}}
+        && ($source eq "register" || ($source eq "port"
+          && [string match $::env(GROWTH_BLOCK_SCAN_INPUTS) $source_name]))}]
     }
     setup - electrical {
       set fits [expr {$single && !$on_clock}]
@@ -350,10 +480,16 @@ foreach inst $added {
       dict incr scan_only $class
     }
   }
-  dict incr counts $class
-  lappend listing "$name\t$master\t$class"
-  dict set areas $class [expr {[dict get $areas $class] + [[$inst getMaster] getWidth] *
-    [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  set keys [list $class]
+  if {$named eq "hold"} {
+    lappend keys $part {*}$groups
+  }
+  foreach key $keys {
+    dict incr counts $key
+    dict set areas $key [expr {[dict get $areas $key] + $area}]
+  }
+  lappend listing "$name\t$master\t$class[expr {$named eq "hold" ? "\t$part" : ""}]"
 }
 
 # Report
@@ -368,6 +504,17 @@ foreach {class title} $classes {
     [expr {$class in {setup electrical logic port} ? [dict get $scan_only $class] : ""}]]
   incr total [dict get $counts $class]
   set total_area [expr {$total_area + [dict get $areas $class]}]
+  if {[dict exists $parts $class]} {
+    foreach {part part_title} [dict get $parts $class] {
+      puts $report [format "  %-38s %7d %10.1f" $part_title [dict get $counts $part] [dict get $areas $part]]
+      if {$part eq "input"} {
+        foreach group $input_groups {
+          puts $report [format "    %-36s %7d %10.1f" $group [dict get $counts group:$group] \
+            [dict get $areas group:$group]]
+        }
+      }
+    }
+  }
 }
 puts $report [format "%-40s %7d %10.1f" "all added" $total $total_area]
 set gone_total 0
