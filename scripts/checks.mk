@@ -9,7 +9,7 @@ CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
 CHECK_NAMES := slvt utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
-  growth
+  growth growth-targets
 
 include tools/checks.mk
 
@@ -369,3 +369,25 @@ check-growth-bad:
 	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_latch.v \
 	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth_latch.rpt timeout $(CHECK_TIMEOUT) \
 	  $(LAYOUT_RUN) scripts/growth.tcl,disagree with their name: 1 scan_lockup_x)
+
+# growth targets of the agent, four slices and the top
+# Release 1.0 has 13,089 scan-path hold buffers, 1,990 behind the top's input ports (2,191
+# functional ones that end at register pins) and 158,180 routed cells, so its layouts miss
+# all three.
+# Chains reordered in the built tree link registers on nearby leaves, which fail hold rarely (r21).
+GROWTH_SCAN_HOLD_MAX := 1000
+# Hold buffers behind the top's input ports: about half of release 1.0's 2,191 (record r21).
+GROWTH_INPUT_HOLD_MAX := 1100
+# Routed cells: release 1.0's 158,180 less the two savings above, with 1,500 to spare.
+GROWTH_ROUTED_MAX := 146500
+growth_targets = python3 scripts/growth_targets.py --block dcoh_slice $(1) --copies 4 --top dcoh_top $(2) \
+  --scan-hold-max $(GROWTH_SCAN_HOLD_MAX) --input-hold-max $(GROWTH_INPUT_HOLD_MAX) --routed-max $(GROWTH_ROUTED_MAX)
+target_cases = tests/cases/growth_targets
+
+check-growth-targets: check-growth
+	@$(call growth_targets,$(CHECKS_OUT)/dcoh_slice/growth.rpt,$(CHECKS_OUT)/dcoh_top/growth.rpt) \
+	  | tee $(CHECKS_OUT)/growth_targets.log
+
+check-growth-targets-bad:
+	@$(call expect_failure,growth-targets,$(call growth_targets,$(target_cases)/slice.rpt,$(target_cases)/top.rpt),\
+	hold buffers behind dcoh_top)

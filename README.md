@@ -179,7 +179,7 @@ layout lane takes 440 s beside it. Other targets:
 | `make route` | both levels through routing, fill and GDS, slice first, with the slice's views for the top |
 | `make signoff` | every level to GDS, the sign-off command on each, slice first, then `make checks`; with `SIGNOFF_FLAGS=--record` the runs write their figures to `runs/signoff.csv`, and with `SIGNOFF_FLAGS=--release` they apply the release bars and compare their figures with it (the command takes one of the two at a time) |
 | `make handoff` | `build/handoff/` with the views that chip integration reads, listed in `MANIFEST.tsv` and `SUMMARY.md`, from the GDS and abstract stages and each level's passing sign-off run, so it follows `make signoff`. A missing, failed or stale run fails it, and an OPEN one is taken only with `HANDOFF_ACCEPT_OPEN=1` (`make handoff-bad` shows the failures) |
-| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, the scan chains traced on the final layouts (their order in `build/checks/<level>/scan_chains.tsv`), four-state reset, skew, flat timing, flat IR, the top's feed points, the slices' reset inputs, the grid against its plan, and the cells that layout added, by class |
+| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, the scan chains traced on the final layouts (their order in `build/checks/<level>/scan_chains.tsv`), four-state reset, skew, flat timing, flat IR, the top's feed points, the slices' reset inputs, the grid against its plan, and the cells that layout added, by class, with the agent's targets for scan-path hold buffers, hold buffers behind the top's input ports and routed cells (which release 1.0 misses) |
 | `make checks-bad` | each own check on its bad case in `tests/cases`, where it must fail |
 | `make ir-maps` | pictures of the static IR drop from both sign-off runs, and of the agent flat |
 | `make grid-tables` | tables of the built supply straps and vias of both levels, from the final DEFs, in `build/grid/` |
