@@ -181,12 +181,13 @@ power-sources: pdn-dcoh_top
 # hand-off views for chip integration
 # The layouts come from the same stages as make signoff. Netlists, parasitics, constraints and
 # gate-level logs come from each level's passing sign-off run, which make signoff must have
-# left, and the grid tables and IR maps from HANDOFF_TARGETS. A run that ended in SIGNOFF OPEN
-# is refused unless HANDOFF_ACCEPT_OPEN=1, and the summary then names its failed checks.
+# left, and the grid tables, IR maps and scan chain orders from HANDOFF_TARGETS. A run that
+# ended in SIGNOFF OPEN is refused unless HANDOFF_ACCEPT_OPEN=1, and the summary then names
+# its failed checks.
 # HANDOFF_PENDING is a test aid: the targets it names are not made and their files are left
 # out, and the summary marks the hand-off incomplete.
 HANDOFF_OUT := $(BUILD)/handoff
-HANDOFF_TARGETS ?= grid-tables ir-maps
+HANDOFF_TARGETS ?= grid-tables ir-maps check-chains
 HANDOFF_PENDING ?=
 HANDOFF_ACCEPT_OPEN ?=
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -31,7 +31,10 @@ MADE_ELSEWHERE = [
     ("ir-maps", "dcoh_slice", "ir map", "checks/dcoh_slice_ir.png"),
     ("ir-maps", "dcoh_top", "ir map", "checks/dcoh_top_ir.png"),
     ("ir-maps", "agent", "ir map", "checks/dcoh_agent_ir.png"),
+    ("check-chains", "dcoh_slice", "scan chain order", "checks/dcoh_slice/scan_chains.tsv"),
+    ("check-chains", "dcoh_top", "scan chain order", "checks/dcoh_top/scan_chains.tsv"),
 ]
+CHAIN_ORDER_SCRIPT = "scripts/check_floorplan.py"
 
 MANIFEST_COLUMNS = ("level", "view", "corner_or_mode", "file", "bytes", "sha256", "commit", "tree",
                     "made_by", "note")
@@ -186,6 +189,29 @@ def check_merge(top_gds, slice_gds):
             f"instances, {shapes} shapes of its own); empty cells: {', '.join(empty) or 'none'}")
 
 
+def chain_order_note(path, build, level):
+    """The traced chains of a level's order table, which must come from a passing check of its final DEF."""
+    lines = Path(path).read_text().splitlines()
+    layout = build / level / "final.def"
+    header = re.fullmatch(r"# scan chain order of (\S+), written by (\S+), chain check (\w+)", lines[0] if lines else "")
+    if not header or header.group(2) != CHAIN_ORDER_SCRIPT:
+        raise HandoffError(f"{level} scan chain order: {path} has no header line from {CHAIN_ORDER_SCRIPT}")
+    if header.group(3) != "PASS":
+        raise HandoffError(f"{level} scan chain order: the chain check that wrote {path} ended in {header.group(3)}")
+    if Path(header.group(1)).resolve() != layout.resolve():
+        raise HandoffError(f"{level} scan chain order: {path} was traced on {header.group(1)}, not on {layout}")
+    rows = [line.split("\t") for line in lines[2:]]
+    if not rows or any(len(row) != 5 for row in rows):
+        raise HandoffError(f"{level} scan chain order: {path} has no rows or a row without five columns")
+    chains = len({row[0] for row in rows})
+    kinds = [row[4] for row in rows]
+    note = (f"traced on final.def: {chains} chains, {kinds.count('register'):,} registers, "
+            f"{kinds.count('latch')} lock-up latches")
+    if kinds.count("block"):
+        note += f", {kinds.count('block')} passes through slices"
+    return note
+
+
 def reference_free(path):
     text = Path(path).read_text()
     return re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text).splitlines()
@@ -323,7 +349,11 @@ class Handoff:
             if not found:
                 raise HandoffError(f"{level} {view}: nothing matches {self.build / pattern} after make {target}")
             for path in found:
-                self.add(level, view, "", path, Path(path).name, f"make {target}")
+                note = ""
+                if view == "scan chain order":
+                    note = chain_order_note(path, self.build, level)
+                    self.sections.setdefault("chains", []).append((level, Path(path).name, note))
+                self.add(level, view, "", path, Path(path).name, f"make {target}", note)
         self.sections["left_out"] = left_out
 
     def write_manifest(self):
@@ -375,6 +405,16 @@ class Handoff:
                   "so that the top can route across the slice there.",
                   "",
                   f"The top's GDS holds the slice's own GDS: {self.sections['merge']}.", ""]
+
+        if self.sections.get("chains"):
+            lines += ["## Scan chains", "",
+                      "Each level's chain order was traced on its final layout by the chain check, through hold "
+                      "buffers and lock-up latches, one row a stage. A lock-up latch has no position, since it "
+                      "does not count in the chain's length. The top's chains that run through the slices list "
+                      "the slices' scan inputs in the order that they pass them.", "",
+                      "| level | file | chains |", "|---|---|---|"]
+            lines += [f"| {level} | `{level}/{name}` | {note} |" for level, name, note in self.sections["chains"]]
+            lines += [""]
 
         lines += ["## Parasitics", ""]
         for level, (groups, rules) in self.sections["spef"].items():
