@@ -8,7 +8,8 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan reset-x skew flat-timing flat-ir power-sources reset-release grid-plan growth
+CHECK_NAMES := slvt utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
+  growth growth-targets
 
 include tools/checks.mk
 
@@ -85,8 +86,8 @@ check-slvt-bad:
 SLICE_UTILIZATION := 53
 SLICE_SQUARE_PCT := 2
 SLICE_CHANNEL_UM := 12
-utilization_lefs.dcoh_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_slice)
-utilization_lefs.dcoh_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice.lef
+level_lefs.dcoh_slice = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_slice)
+level_lefs.dcoh_top = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) $(SLICE_VIEWS)/dcoh_slice.lef
 utilization_limits.dcoh_slice = --target $(SLICE_UTILIZATION) --square $(SLICE_SQUARE_PCT)
 utilization_limits.dcoh_top = --channel $(SLICE_CHANNEL_UM)
 
@@ -97,7 +98,7 @@ check-utilization:
 	$(foreach level,$(LEVELS),layout=$(call latest,$(level),def); \
 	  grown=$$([ "$${layout##*/}" = place.def ] || echo --utilization); \
 	  python3 scripts/check_utilization.py --level $(level) --def $$layout --settings flow/$(level).mk \
-	    --lef $(utilization_lefs.$(level)) $(utilization_limits.$(level)) $$grown \
+	    --lef $(level_lefs.$(level)) $(utilization_limits.$(level)) $$grown \
 	    | tee -a $(CHECKS_OUT)/utilization.log || status=1;) \
 	exit $$status
 
@@ -129,6 +130,27 @@ check-scan-bad:
 	@$(call expect_failure,scan,python3 scripts/scan_shift.py --top scan_broken \
 	  --netlist tests/cases/scan_broken_chain.v --kit-models $(KIT_CELL_MODELS) --chains 2 --clocks clk \
 	  --set scan_en=1 --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_OUT)/bad/scan,chain 1)
+
+# scan chain order on the latest layout
+# The placed check traces the chains as placement stitched them. This traces them again on
+# the latest stage, through hold buffers and lock-up latches, and writes the order that test
+# pattern generation needs.
+chain_order = $(CHECKS_OUT)/$(1)/scan_chains.tsv
+chain_cases = tests/cases/scan_chains
+chain_case = python3 scripts/check_floorplan.py --only chains --def $(chain_cases)/$(1).def \
+  --settings $(chain_cases)/chains.mk --lef $(TECH_LEF) $(CELL_LEFS) --order-out $(CHECKS_OUT)/bad/scan_chains_$(1).tsv
+
+check-chains:
+	@status=0; \
+	$(foreach level,$(LEVELS),mkdir -p $(CHECKS_OUT)/$(level); \
+	  python3 scripts/check_floorplan.py --only chains --def $(call latest,$(level),def) \
+	    --settings flow/$(level).mk --limits signoff/$(level).limits.toml --lef $(level_lefs.$(level)) \
+	    --order-out $(call chain_order,$(level)) | tee $(CHECKS_OUT)/$(level)/scan_chains.log || status=1;) \
+	exit $$status
+
+check-chains-bad:
+	@$(call expect_failure,chains,$(call chain_case,sync_end),chain 0 ends on a synchronizer)
+	@$(call expect_failure,chains-broken,$(call chain_case,broken),chain 1: 0 next stages after flop2)
 
 # control outputs after reset, in four states
 # clk and csr_clk run phase aligned, and wrck starts apart from both.
@@ -324,10 +346,11 @@ unit-cells-bad:
 # folder, such as a release's.
 GROWTH_LAYOUT ?= $(BUILD)
 GROWTH_FLOW_NAMES := clock:*_clock_buffer clock:*_branch_buffer_* clock:*_clock_pad* clock:csr_clk_pad* \
-  scan_enable:scan_enable_tree_* port:scan_out_buffer_* port:*_buffer*
+  scan_enable:scan_enable_tree_* lockup:scan_lockup_* port:scan_out_buffer_* port:*_buffer*
+GROWTH_PORT_GROUPS := acc_* h2d_* d2h_* mc_* axil_*,csr_*
 growth_env = GROWTH_LEVEL=$(1) GROWTH_CLOCKS="$(2)" GROWTH_PHYSICAL="$(PHYSICAL_CELLS)" \
   GROWTH_NAMES="$(GROWTH_FLOW_NAMES) $(LAYOUT_ADDED_NAMES)" GROWTH_SCAN_ENABLE=scan_en \
-  GROWTH_BLOCK_SCAN_INPUTS='scan_in*'
+  GROWTH_BLOCK_SCAN_INPUTS='scan_in*' GROWTH_PORT_GROUPS='$(GROWTH_PORT_GROUPS)'
 
 check-growth:
 	@status=0; \
@@ -342,3 +365,29 @@ check-growth-bad:
 	@$(call expect_failure,growth,$(call growth_env,stray_cell,clk) GROWTH_DB=tests/cases/growth_stray_cell.def \
 	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_cell.v \
 	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth.rpt timeout $(CHECK_TIMEOUT) $(LAYOUT_RUN) scripts/growth.tcl,cells of no class)
+	@$(call expect_failure,growth-latch,$(call growth_env,stray_latch,clk) GROWTH_DB=tests/cases/growth_stray_latch.def \
+	  GROWTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" GROWTH_SYNTH=tests/cases/growth_stray_latch.v \
+	  GROWTH_REPORT=$(CHECKS_OUT)/bad/growth_latch.rpt timeout $(CHECK_TIMEOUT) \
+	  $(LAYOUT_RUN) scripts/growth.tcl,disagree with their name: 1 scan_lockup_x)
+
+# growth targets of the agent, four slices and the top
+# Release 1.0 has 13,089 scan-path hold buffers, 1,990 behind the top's input ports (2,191
+# functional ones that end at register pins) and 158,180 routed cells, so its layouts miss
+# all three.
+# Chains reordered in the built tree link registers on nearby leaves, which fail hold rarely (r21).
+GROWTH_SCAN_HOLD_MAX := 1000
+# Hold buffers behind the top's input ports: about half of release 1.0's 2,191 (record r21).
+GROWTH_INPUT_HOLD_MAX := 1100
+# Routed cells: release 1.0's 158,180 less the two savings above, with 1,500 to spare.
+GROWTH_ROUTED_MAX := 146500
+growth_targets = python3 scripts/growth_targets.py --block dcoh_slice $(1) --copies 4 --top dcoh_top $(2) \
+  --scan-hold-max $(GROWTH_SCAN_HOLD_MAX) --input-hold-max $(GROWTH_INPUT_HOLD_MAX) --routed-max $(GROWTH_ROUTED_MAX)
+target_cases = tests/cases/growth_targets
+
+check-growth-targets: check-growth
+	@$(call growth_targets,$(CHECKS_OUT)/dcoh_slice/growth.rpt,$(CHECKS_OUT)/dcoh_top/growth.rpt) \
+	  | tee $(CHECKS_OUT)/growth_targets.log
+
+check-growth-targets-bad:
+	@$(call expect_failure,growth-targets,$(call growth_targets,$(target_cases)/slice.rpt,$(target_cases)/top.rpt),\
+	hold buffers behind dcoh_top)
