@@ -68,6 +68,14 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
+proc pin_arrival_slow {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 set hung [open $reports/cts_macro_clocks.rpt w]
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -110,6 +118,51 @@ foreach entry $macro_clocks {
 global_connect
 close $hung
 
+# Macro clocks no later than the registers
+# Where MACRO_CLOCK_LEAD is set, a macro clock buffer whose pin arrives after the registers'
+# mean, less the lead, at the slow corner is moved up the tree one net at a time. An SRAM
+# needs 50 ps of hold on every input, and a late one put six or more hold buffers on each of
+# the recall buffer's write data bits.
+if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set limit [expr {[mean_clock_arrival clk slow] - $::env(MACRO_CLOCK_LEAD)}]
+  set raised [open $reports/cts_macro_clocks.rpt a]
+  foreach entry $macro_clocks {
+    lassign $entry iterm root
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set buffer [$candidate getInst]
+      }
+    }
+    set input [$buffer findITerm A]
+    set before [pin_arrival_slow $pin]
+    set arrival $before
+    set levels 0
+    while {$arrival > $limit} {
+      set upstream ""
+      foreach candidate [[$input getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [[$candidate getInst] findITerm A] ne "NULL"} {
+          set upstream [[[$candidate getInst] findITerm A] getNet]
+        }
+      }
+      if {$upstream eq "" || [llength [$upstream getBTerms]] > 0} {
+        break
+      }
+      $input disconnect
+      $input connect $upstream
+      estimate_parasitics -placement
+      set arrival [pin_arrival_slow $pin]
+      incr levels
+    }
+    puts $raised [format "%-50s %d levels up, slow arrival %.1f to %.1f ps, limit %.1f ps" \
+      [get_full_name $pin] $levels $before $arrival $limit]
+  }
+  close $raised
+  set ::clock_tree_built 0
+}
+
 if {[info exists ::env(CTS_TCL)]} {
   source $::env(CTS_TCL)
 }
@@ -143,7 +196,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The chain order is judged on the links as hold repair would find them. That run has a
 # folder and a stamp of its own (make order-LEVEL), so its database is never routed.
 if {$::env(CTS_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_setup_floor
 } else {
   source $::env(FLOW_DIR)/scan_links.tcl
 }

@@ -68,14 +68,21 @@ export MIN_CLOCK_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export CTS_BLOCK_SINKS = dcoh_slice
+export MACRO_CLOCK_LEAD = 0
 export CTS_TCL = $(FLOW_DIR)/top_cts.tcl
 export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_R
 # The registers behind the host and accelerator inputs are clocked 45 ps ahead of the mean at
-# the slow corner (24 ps at the fast one), inside the clock check's 58.8 ps.
+# the slow corner (24 ps at the fast one), and none more than 50 ps ahead, inside the sign-off
+# clock check's 58.8 ps (5% of the period).
 export PORT_CLOCK_INPUTS = acc_* h2d_* d2h_*
 export PORT_CLOCK_OFFSET = 45
-export SETUP_MARGIN = 30
+export PORT_CLOCK_BOUND = 50
+export PORT_CLOCK_SLACK = 15
+export SETUP_MARGIN = 100
 export HOLD_MARGIN = 10
+# Hold repair keeps 100 ps of setup slack at the slow corner, the sign-off slack of release
+# 1.0 less a few picoseconds
+export HOLD_SETUP_MARGIN = 100
 
 # Routing
 # The memory buses come down to their pins over the slices on M7 alone, where they take about

@@ -186,7 +186,7 @@ while {([misses] || [llength [slow_clock_nets]] > 0) && $round < $::env(ECO_ROUN
   }
   if {[timing_misses]} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_setup_floor
   }
 
   set locked {}

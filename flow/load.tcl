@@ -50,6 +50,10 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
+# Hold repair keeps HOLD_SETUP_MARGIN of setup slack where the level sets it, so that hold
+# buffers go on the branches of a port's input and not on its shared wire
+set ::hold_setup_floor [expr {[info exists ::env(HOLD_SETUP_MARGIN)] ? [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {}}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] port_buffers.tcl]

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 set offset $::env(PORT_CLOCK_OFFSET)
 set slow_mean [mean_clock_arrival clk slow]
 set target [expr {$slow_mean - $offset}]
+set earliest [expr {$slow_mean - $::env(PORT_CLOCK_BOUND)}]
 
 proc pin_of {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -22,11 +23,14 @@ proc pin_of {iterm} {
 
 # Capturing registers
 # Every register whose data pin is reached from one of the inputs with less hold slack at the
-# fast corner than the repair's margin
+# fast corner than the repair's margin and PORT_CLOCK_SLACK more. The slack shrinks once
+# setup repair has sized the input logic, and a port whose registers then need hold buffers
+# gets them on its shared input wire, where they cost the port's setup slack.
 set captured {}
 set inputs [get_ports -filter "direction == input" $::env(PORT_CLOCK_INPUTS)]
 with_output_to_variable text {
-  report_checks -path_delay min -from $inputs -scene fast -slack_max $::env(HOLD_MARGIN) \
+  report_checks -path_delay min -from $inputs -scene fast \
+    -slack_max [expr {$::env(HOLD_MARGIN) + $::env(PORT_CLOCK_SLACK)}] \
     -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2
 }
 foreach line [split $text "\n"] {
@@ -87,6 +91,10 @@ proc registers_below {iterm} {
   return $found
 }
 
+proc first_arrival {iterms} {
+  tcl::mathfunc::min {*}[lmap iterm $iterms {slow_arrival [pin_of $iterm]}]
+}
+
 proc mean_arrival {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -95,12 +103,37 @@ proc mean_arrival {iterms} {
   expr {$sum / [llength $iterms]}
 }
 
+# Hold shortfall around a root's registers
+# The sum of (margin - slack) at the fast corner over the endpoints under the repair margin,
+# on paths into the registers and on paths that they launch. Clocking them earlier helps the
+# first and costs the second.
+proc hold_shortfall {registers} {
+  set cells [get_cells [lmap iterm $registers {[$iterm getInst] getName}]]
+  set shortfall 0.0
+  foreach side {-to -from} {
+    set objects [expr {$side eq "-to" ? [get_pins -of_objects $cells -filter "direction == input"] : $cells}]
+    with_output_to_variable text {
+      report_checks -path_delay min $side $objects -scene fast -slack_max $::env(HOLD_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1 -format end -digits 2
+    }
+    foreach {match slack} [regexp -all -inline {([-\d.]+) \((?:MET|VIOLATED)\)} $text] {
+      set shortfall [expr {$shortfall + $::env(HOLD_MARGIN) - $slack}]
+    }
+  }
+  return $shortfall
+}
+
 # Earlier nets
 # The root moves up the tree to the nearest net that arrives early enough, and is then padded
-# one buffer at a time, as long as each pad brings its registers nearer the target.
+# one buffer at a time, as long as each pad brings its registers nearer the target. Of the
+# nets passed on the way and the padded end, the root stays where the hold shortfall around
+# its registers is least, which may be where it was: the recall buffer's write data, for one,
+# comes from registers that also capture a host input.
 set report [open $reports/cts_port_clocks.rpt w]
-puts $report [format "slow mean arrival %.1f ps, target %.1f ps (%s ps ahead)" $slow_mean $target $offset]
-puts $report [format "%-64s %5s %9s %9s %5s %4s" "clock root" regs "before" "after" "up" pads]
+puts $report [format "slow mean arrival %.1f ps, target %.1f ps (%s ps ahead), no register before %.1f ps" \
+  $slow_mean $target $offset $earliest]
+puts $report [format "%-64s %5s %9s %9s %5s %4s %9s %9s" "clock root" regs "before" "after" "up" pads \
+  "short before" "after"]
 set moved 0
 set pad_master $::env(CLOCK_PAD_CELL)
 dict for {root captured_here} $roots {
@@ -112,6 +145,10 @@ dict for {root captured_here} $roots {
   set root_pin [pin_of $root]
   set root_arrival [slow_arrival $root_pin]
   set below [expr {$before - $root_arrival}]
+  set original [$root getNet]
+  set shortfall_before [hold_shortfall $registers]
+  set best_net $original
+  set best_shortfall $shortfall_before
 
   set net [$root getNet]
   set levels 0
@@ -135,11 +172,22 @@ dict for {root captured_here} $roots {
     set net $upper
     set root_arrival [slow_arrival $root_pin]
     incr levels
+    if {[first_arrival $registers] < $earliest} {
+      break
+    }
+    set shortfall [hold_shortfall $registers]
+    if {$shortfall < $best_shortfall} {
+      set best_net $upper
+      set best_shortfall $shortfall
+      set best_levels $levels
+    }
   }
 
   set pads 0
+  set pad_names {}
   set name [regsub -all {\W+} [[$root getInst] getName] _]
-  while {$root_arrival + $below < $target} {
+  while {$root_arrival + $below < $target || [first_arrival $registers] < $earliest} {
+    set previous_first [first_arrival $registers]
     set pad [insert_buffer -load_pins [get_full_name $root_pin] -buffer_cell $pad_master \
       -buffer_name ${name}_port_clock_pad -net_name ${name}_port_clock_pad]
     estimate_parasitics -placement
@@ -148,7 +196,8 @@ dict for {root captured_here} $roots {
     if {$root_arrival <= $previous} {
       error "a pad buffer at [get_full_name $root_pin] added no delay"
     }
-    if {$root_arrival + $below - $target > $target - $previous - $below} {
+    lappend pad_names [get_name $pad]
+    if {$previous_first >= $earliest && $root_arrival + $below - $target > $target - $previous - $below} {
       set pad_inst [$block findInst [get_name $pad]]
       set input [[$pad_inst findITerm A] getNet]
       set output [[$pad_inst findITerm Y] getNet]
@@ -156,16 +205,35 @@ dict for {root captured_here} $roots {
       $root connect $input
       odb::dbInst_destroy $pad_inst
       odb::dbNet_destroy $output
+      set pad_names [lrange $pad_names 0 end-1]
       estimate_parasitics -placement
       set root_arrival [slow_arrival $root_pin]
       break
     }
     incr pads
   }
+  set shortfall_after [hold_shortfall $registers]
+  set kept [expr {$shortfall_after < $best_shortfall && [first_arrival $registers] >= $earliest}]
+  if {!$kept} {
+    $root disconnect
+    $root connect $best_net
+    foreach pad_name $pad_names {
+      set pad_inst [$block findInst $pad_name]
+      set output [[$pad_inst findITerm Y] getNet]
+      odb::dbInst_destroy $pad_inst
+      odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    set pads 0
+    set levels [expr {$best_net eq $original ? 0 : $best_levels}]
+    set shortfall_after $best_shortfall
+  }
   set after [mean_arrival $registers]
-  puts $report [format "%-64s %5d %9.1f %9.1f %5d %4d" [get_full_name $root_pin] [llength $registers] \
-    $before $after $levels $pads]
-  incr moved
+  set kept [expr {$levels > 0 || $pads > 0}]
+  puts $report [format "%-64s %5d %9.1f %9.1f %5d %4d %9.1f %9.1f %s" [get_full_name $root_pin] \
+    [llength $registers] $before $after $levels $pads $shortfall_before $shortfall_after \
+    [expr {$kept ? "moved" : "left"}]]
+  incr moved $kept
 }
 foreach scene {slow fast} {
   puts $report [format "%-5s mean arrival %.1f ps after the moves" $scene [mean_clock_arrival clk $scene]]

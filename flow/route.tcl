@@ -31,7 +31,7 @@ report_stage global_route
 global_route -start_incremental
 with_test_mode_free repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_setup_floor
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
