@@ -6,7 +6,9 @@ had to be shown with a concrete case worked through the plan step by step, and t
 fixed for every finding. Rows R1 to R10 are that review's findings. Rows C1 to C5 are cases
 found by a second reading of the plan, and the specification now handles each of them. A
 finding is high when the case loses or corrupts data, hangs, or misses a target, and medium
-when it costs performance or margin only.
+when it costs performance or margin only. Rows L1 to L5 come from the same kind of review of a
+later layout change, before it was made: scan chains put in the built clock tree's order, and
+the clocks of the registers behind the top's input ports moved, both to remove hold buffers.
 
 Each row names the run or check that covers it. The runs are the top-level testbench's
 (``+test=NAME``), and the models are the Murphi models in ``murphi/``. The table is kept up to
@@ -185,3 +187,59 @@ netlists of both levels, in the sign-off command's gate-level simulation (run r1
      - A snoop behind a request of its granule still in the lookup takes that request's
        outcome, as a younger request does.
      - ``stream``, ``flips``, ``murphi/lookup_pipeline.m``
+   * - L1
+     - Stitching the chains after the clock tree, instead of at placement, would leave the
+       placed slice with no chains and 5,688 loose scan flops. CI's floorplan check on the
+       placed design would fail, and the placed equivalence check would prove a netlist other
+       than the one shipped.
+     - high
+     - The stitch stays at placement. After the tree is built, the clock tree stage only
+       reorders the registers within each chain and keeps its domain, length, ports, its end
+       away from a synchronizer's first stage, and its scan-out stage. The chain check also
+       runs on the final layout.
+     - ``make check-floorplan-dcoh_slice`` (CI, placed), ``make check-chains`` on the final
+       layouts and its bad cases (``make check-chains-bad``), run r26
+   * - L2
+     - The clock tree stage's content stamp listed neither the stitch nor a reorder script, so
+       an edited order would leave the tree, route and final stages stale. A clock tree stage
+       built without hold repair, to judge the order, could be taken as current and routed.
+     - high
+     - The chain order, link report and port clock scripts are inputs of the clock tree
+       stage's stamp. The order is judged by ``make order-LEVEL``, which runs the stage
+       without hold repair in ``build/LEVEL/order`` with a stamp of its own, and nothing is
+       routed from there.
+     - ``flow/stages.mk`` (``cts_inputs``), run r26 (stage redone for a changed script)
+   * - L3
+     - A lock-up latch on a chain fails the sign-off's structure check unless it is listed,
+       the growth check finds a cell of no class and counts the buffers in front of it as
+       functional ones, and the chain check stops at it. A latch on the top's hops from one
+       slice to the next, which the RTL wires, makes the netlist differ from the RTL.
+     - high
+     - Latches only inside a level, clocked from the launching register's leaf net and
+       listed with their reasons, with a class of their own in the growth check, and the
+       chain check steps through them. None on the hops between slices. In the tree's order
+       no link needed one (r26), so none was placed.
+     - ``make check-chains-bad`` (a chain with a latch), ``make check-growth-bad`` (a stray
+       latch), run r26 (link table)
+   * - L4
+     - Raising the minimum input delay of the accelerator and host ports above 0 breaks the
+       specification's port budgets. Moving their registers on the tree is bounded by the
+       sign-off clock check, which holds registers on port paths within 58.8 ps of the mean
+       arrival, less than the worst port path needs before repair.
+     - high
+     - The minimum input delays stay at 0. The clock roots of the registers behind those
+       ports move up the tree and are padded, none more than 50 ps ahead of the mean, and a
+       move stays only where it lowers the hold shortfall on paths into and out of the
+       registers. The ports' setup is measured again.
+     - sign-off ``clocks`` and ``slack`` checks, ``cts_port_clocks.rpt``, run r26
+   * - L5
+     - The first targets did not follow from the diagnosis. With its own estimate of about
+       270 scan-path hold buffers, all hold buffers came to 5,433 against 4,500 and routed
+       cells to 145,361 against 145,000, and the estimate scales in the hops and port entries
+       that no order changes.
+     - medium
+     - Targets by cause: at most 1,000 scan-path hold buffers in the agent, at most 1,100
+       hold buffers behind the top's input ports, and at most 146,500 routed cells. The
+       links that no order changes and the setup buffers that feed scan inputs are counted
+       as rows of their own.
+     - ``make check-growth-targets`` and its bad case, run r26

@@ -62,8 +62,11 @@ export MIN_CLOCK_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export CTS_BLOCK_SINKS =
-export SETUP_MARGIN = 10
+# Setup repair and hold repair keep 85 ps of setup slack at the slow corner, about the sign-off
+# slack of release 1.0, which a layout of the same netlist otherwise left anywhere from 40 ps up
+export SETUP_MARGIN = 85
 export HOLD_MARGIN = 15
+export HOLD_SETUP_MARGIN = 85
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = M2-M6 0.25

@@ -37,7 +37,7 @@ foreach spec $::env(SCAN_CHAINS) {
 
     # Leaves in branch order, and a row within each
     set groups [dict create]
-    foreach inst $old {
+    foreach inst [lrange $old 0 end-1] {
       set name [$inst getName]
       if {![dict exists $leaf_of $name]} {
         error "scan register $name is on no leaf of $clock"
@@ -52,13 +52,12 @@ foreach spec $::env(SCAN_CHAINS) {
       set from [center [lindex $row end]]
     }
 
-    # A synchronizer's first stage never ends a chain
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index > 0 && [is_first_stage [lindex $flops $index]]} {incr index -1} {}
-    if {$index != $last} {
-      set keep [lindex $flops $index]
-      set flops [lreplace $flops $index $index]
-      lappend flops $keep
+    # The last register stays last, so that the scan-out stage, which placement's repair may
+    # have shared with that register's functional loads, is left as it is. It is never a
+    # synchronizer's first stage, since the stitch ruled that out.
+    lappend flops [lindex $old end]
+    if {[is_first_stage [lindex $flops end]]} {
+      error "scan chain $bit ends on a synchronizer's first stage"
     }
     if {[llength $flops] != [llength $old]} {
       error "scan chain $bit: [llength $old] registers before the order and [llength $flops] after"
@@ -80,30 +79,6 @@ foreach spec $::env(SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # The scan-out stage follows the new last register. Where placement's repair took the
-    # chain's own scan-out buffer away, the port buffer at the pin is driven directly.
-    set old_out [[[lindex $old end] findITerm QN] getNet]
-    set out_stage ""
-    foreach iterm [$old_out getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"
-          && [lsearch -exact [scan_loads [[[$iterm getInst] findITerm Y] getNet]] [list port "scan_out\[$bit\]"]] >= 0} {
-        set out_stage $iterm
-      }
-    }
-    if {$out_stage eq ""} {
-      error "scan chain $bit: no scan-out stage on [[lindex $old end] getName]"
-    }
-    set out_buffer [$out_stage getInst]
-    set held [$out_buffer isDoNotTouch]
-    $out_buffer setDoNotTouch 0
-    $out_stage disconnect
-    $out_stage connect $previous
-    $out_buffer setDoNotTouch $held
-    if {[$out_buffer getName] eq "scan_out_buffer_$bit"} {
-      set last_box [[lindex $flops end] getBBox]
-      $out_buffer setLocation [$last_box xMin] [$last_box yMin]
-      $out_buffer setPlacementStatus PLACED
-    }
     foreach net [lsort -unique $loose] {
       set before [llength [$block getInsts]]
       remove_unloaded $net
