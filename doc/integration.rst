@@ -431,6 +431,12 @@ scan bits       clock        chains  contents                               flop
 The chains hold all 33,113 scan flops of the agent, and the longest takes 28.3 us to load at
 10 ns. The reset synchronizers keep their asynchronous flops and stay off the chains.
 
+Within each chain the registers follow the clock tree (the order changed after release 1.0),
+so a pattern generator must take the order from the layout and never from the RTL or the
+synthesized netlist. The hand-off holds each level's chain order as a table
+(``LEVEL/scan_chains.tsv``, one row a stage, from ``make check-chains`` on the final layout),
+and the top's table names the slice instances that each of chains 10 to 18 passes.
+
 
 Timing views and constraints
 ----------------------------

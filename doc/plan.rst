@@ -564,6 +564,17 @@ The measured chains are those that the scan shift check flushed on the routed ne
 48 tracker entries a slice holds 706 or 707 flops on each core chain, so one load of the
 longest chain shifts in 28 us.
 
+The chains are stitched at placement, along a serpentine over the rows, so that the placed
+design already meets its chain checks. Once the clock tree is built, the registers within each
+chain are put in the tree's order: the registers of one leaf net in a row, nearest first, and
+the leaves in the order of their branches, latest branch first, so that a link's two clock
+paths part near the registers and the capturing one is seldom the later. Each chain keeps its
+registers, its first and its last register, so its length, its ports and its scan-out stage
+stay as stitched. In release 1.0 the stitched order made 13,089 of the agent's routed cells
+hold buffers in front of scan inputs, because chain neighbours hung under different clock
+gates. No lock-up latch is used, since in the tree's order no link inside a level crosses
+between main branches with a hold miss that repair could not mend with a buffer or two.
+
 No chain ends on a synchronizer's first stage. The reset synchronizers keep their
 asynchronous flops and stay off the chains. Clock gates are the kit's ICG cells behind a
 wrapper, with the test enable tied to ``scan_en``, and ``scan_en`` gets a buffer tree of its

@@ -269,3 +269,23 @@ cell and macro area inside the core.
      - 0
      - 4,204 (slice); 7,093 (top)
      - `r25 <r25_record_and_ci.rst>`_
+   * - r26
+     - slice, top
+     - scan chains in the tree's order and the top's input-port clocks moved, commit 9d26fbf: slice sign-off fails only its record check; top's run without bench, mutants, drc and levels passes all but goals
+     - +135.7 (slice); +114.6 (top)
+     - 0
+     - +13.6 (slice); +13.4 (top)
+     - 0
+     - 0
+     - 4,007 (slice); 6,697 (top)
+     - `r26 <r26_chain_order_and_port_clocks.rst>`_
+   * - r27
+     - slice, top
+     - figures recorded at commit 9d26fbf (both SIGNOFF PASS with --record), every own check passing
+     - +135.7 (slice); +114.6 (top); +101.1 (flat)
+     - 0
+     - +13.6 (slice); +13.4 (top); +13.0 (flat)
+     - 0
+     - 0
+     - 4,007 (slice); 6,697 (top)
+     - `r27 <r27_record_chain_order.rst>`_
