@@ -300,7 +300,8 @@ at most 11,500 um\ :sup:`2` for the slice's die. The routed slice of run r19 has
 5,958 um\ :sup:`2` of cells and macros (54.2% of its 10,992 um\ :sup:`2` core). At 53% that
 asks for a core of 11,242 um\ :sup:`2`, a 106.0 um square, and with the 0.576 um margin on each
 side the die is a 107.1 um square of 11,470 um\ :sup:`2`, which the goal rounds up. The
-layout's 106.016 um square (11,239 um\ :sup:`2`) is 2.3% under it.
+layout's 106.016 um square (11,239 um\ :sup:`2`) is 2.3% under it. The slice of release 1.1
+(run r27) fills 52.4% of the same core.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -534,7 +535,8 @@ against its 0.6%. On the slice netlist of commit a6b2f1d (run r16) a slice draws
 the agent 92.2 mW, and the top's drop is 1.18% on VDD and 1.69% on VSS; the slice's is
 unchanged. On the grouped-gate netlist of commit a73625f (run r19) a slice draws 18.3 mW and
 its own drop is 0.53% (VDD) and 0.55% (VSS), both at the queue SRAM; the agent draws
-90.4 mW, and the top's drop is 1.53% on VDD and 1.63% on VSS (run r20).
+90.4 mW, and the top's drop is 1.53% on VDD and 1.63% on VSS (run r20). The layouts of
+release 1.1 (run r27) draw 90.7 mW for the agent and 18.3 mW for a slice, with the same drops.
 
 
 Test

@@ -10,9 +10,10 @@ stacks and the SRAMs' M4 supply bars through single vias. The spine has M6 and M
 its own under the same M7 stripes.
 
 Coordinates below are in micrometres from the lower left corner of each level's own die.
-They are those of the signed-off layouts, run r19 for the slice (106.016 um square) and run
-r20 for the top (223.328 x 294.688 um). The layouts of release 1.0 (run r24) are byte for byte
-the same, and its runs gave the same drops.
+They are those of the layouts of release 1.1, which run r27 signed off, the slice 106.016 um
+square and the top 223.328 x 294.688 um. Release 1.1 changed the cells and signal wiring but
+not the grid, so its straps, vias and bumps are those of release 1.0 (run r24, whose layouts
+are those of runs r19 and r20).
 
 
 Layers
@@ -20,8 +21,8 @@ Layers
 
 Every supply layer of both levels is listed below. The pitch is the step between two straps
 of the same net, the first figure is the centre line of the lowest or westmost strap, and the
-count is the number of straps of that net in the r19 and r20 layouts. The check of the grid
-(section Checks) compares this table with the straps built.
+count is the number of straps of that net in the r27 layouts, the same as in the r19 and r20
+layouts. The check of the grid (section Checks) compares this table with the straps built.
 
 ==========  ===  =====  ==========  ==========  ==========  ==========  =====  ==============================
 level       net  layer  direction   width (um)  pitch (um)  first (um)  count  connects to
@@ -84,7 +85,7 @@ M8 to M9     13 x 13                0.040, 0.114      every crossing
 ===========  =====================  ================  =======================================
 
 The generated tables (section Checks) give the count of each array in the r19 and r20
-layouts.
+layouts, which the r27 layouts match.
 
 
 Bumps
@@ -92,7 +93,7 @@ Bumps
 
 The bumps sit on a 50 um array centred on the die, in four columns and five rows, with VDD
 and VSS alternating along both. That gives 10 bumps of each net, and the middle row lies on
-the spine. The positions are those of the r20 layout's grid stage.
+the spine. The positions are those of the r27 layout's grid stage, unchanged since r20.
 
 ==============  ===========  ===========  ============  ============
 row (y, um)     x = 36.664   x = 86.664   x = 136.664   x = 186.664
@@ -109,7 +110,7 @@ at (36.664, 47.344) covers the VDD stripes at x = 30.414, 35.414 and 40.414. The
 feeds every such stripe of the bump's own net at five points over the pad's height, here at
 y = 41.344, 44.344, 47.344, 50.344 and 53.344, which makes 150 feed points a net. The top's
 grid stage writes these points, and ``make power-sources`` copies them into the top's
-sign-off configuration. At the r20 peak power of 90.4 mW the agent draws 129 mA at 0.7 V,
+sign-off configuration. At the r27 peak power of 90.7 mW the agent draws 130 mA at 0.7 V,
 about 13 mA for each VDD bump (an estimate, see section IR drop).
 
 
@@ -162,9 +163,9 @@ where they are in x. The slices' x origins, 0.576 and 116.736, are multiples of 
 which is four M5 tracks and three M7 tracks, so the slice's M5 straps also stay on the top's
 M5 tracks (slice 0's first VDD strap lies at x = 2.124 = 0.012 + 44 × 0.048).
 
-The check of the grid takes each of the 1,386 M6 to M7 arrays that the r20 top places over a
+The check of the grid takes each of the 1,386 M6 to M7 arrays that the r27 top places over a
 slice back into the slice's coordinates through that slice's orientation. Every one lands on
-an r19 slice strap of its own net, and every strap of every slice is reached.
+an r27 slice strap of its own net, and every strap of every slice is reached.
 
 
 IR drop
@@ -175,23 +176,23 @@ scales with the current, so that is 2.4% at peak power. The drops of the two lev
 the way from a bump to a cell in a slice, and we share the 2.4% as 1.8% in the top and 0.6%
 in the slice. The figures are the sign-off runs' static drops at peak power in the typical
 corner at 0.7 V. They are estimates, because the SRAMs' power comes from their Liberty views.
-At peak power a slice draws 18.3 mW (r19) and the agent 90.4 mW (r20).
+At peak power a slice draws 18.3 mW and the agent 90.7 mW (r27).
 
 ==================  ==========  ==========  ==========  ========================================
 level               budget      VDD         VSS         run
 ==================  ==========  ==========  ==========  ========================================
-slice               0.6%        0.534%      0.550%      r19
-top                 1.8%        1.53%       1.63%       r20, at the feed point of slice 1 (VDD)
+slice               0.6%        0.534%      0.550%      r27
+top                 1.8%        1.53%       1.63%       r27, at the feed point of slice 1 (VDD)
                                                         and slice 0 (VSS)
-flat, peak          2.4%        2.06%       2.18%       r20 with r19, ``make check-flat-ir``
-flat, 1.25 x peak   3%          2.58%       2.72%       r20 with r19, ``make check-flat-ir``
+flat, peak          2.4%        2.06%       2.18%       r27, ``make check-flat-ir``
+flat, 1.25 x peak   3%          2.58%       2.72%       r27, ``make check-flat-ir``
 ==================  ==========  ==========  ==========  ========================================
 
 The slice's worst drop, 3.74 mV on VDD and 3.85 mV on VSS, lies at the queue SRAM
 (``u_request_queue.u_payload.u_regfile``) in the south-east corner, which two M5 strap pairs
 cross. The top's analysis gives each slice a single voltage at its centre, its feed point.
 The flat drop of a slice is that feed point's drop plus the slice's own worst drop, and the
-top's own cells see at most 4.52 mV (VDD) and 4.92 mV (VSS).
+top's own cells see at most 4.53 mV (VDD) and 4.94 mV (VSS). By slice, r27 gives these drops:
 
 =====  ==============  ==============  ==============  ==============
 slice  top, VDD        top, VSS        flat, VDD       flat, VSS
@@ -202,8 +203,10 @@ slice  top, VDD        top, VSS        flat, VDD       flat, VSS
 3      1.52%           0.80%           2.06%           1.35%
 =====  ==============  ==============  ==============  ==============
 
-The pictures below show the worst drop in each pixel at peak power. The slice's picture comes
-from run r19 and its colour bar ends at 0.6%. The top's comes from run r20 and ends at 1.8%.
+The pictures below show the worst drop in each pixel at peak power. They were drawn for
+release 1.0, whose drops agree with those of r27 to 0.01% of the supply in every figure above.
+The slice's picture comes from run r19 and its colour bar ends at 0.6%. The top's comes from
+run r20 and ends at 1.8%.
 
 .. image:: images/dcoh_slice_ir.png
    :alt: static drop of the slice, VDD and VSS, run r19
@@ -249,9 +252,9 @@ The check of the grid fails on both of its bad cases in ``tests/cases/grid_strap
 a top whose vias over a mirrored block sit where the drawn block has its straps.
 
 The tables are read from the special nets of each level's final DEF, which holds the
-database's coordinates exactly, in steps of 1 nm. The generated tables of the r19 and r20 layouts are committed as the
-documents Supply straps of dcoh_slice and Supply straps of dcoh_top, written by ``make
-grid-tables`` with ``GRID_LAYOUTS`` set to the build that holds those layouts and
-``GRID_OUT=doc/grid``. The pictures above were written by ``make ir-maps`` with
-``FLAT_SLICE_RUN`` set to run r19's slice folder and ``FLAT_TOP_RUN`` to run r20's top
-folder (``build/signoff/dcoh_top_after``).
+database's coordinates exactly, in steps of 1 nm. The generated tables of the r19 and r20
+layouts, which the r27 layouts match, are committed as the documents Supply straps of
+dcoh_slice and Supply straps of dcoh_top, written by ``make grid-tables`` with
+``GRID_LAYOUTS`` set to the build that holds those layouts and ``GRID_OUT=doc/grid``. The
+pictures above were written by ``make ir-maps`` with ``FLAT_SLICE_RUN`` set to run r19's
+slice folder and ``FLAT_TOP_RUN`` to run r20's top folder (``build/signoff/dcoh_top_after``).
