@@ -203,18 +203,16 @@ slice  top, VDD        top, VSS        flat, VDD       flat, VSS
 3      1.52%           0.80%           2.06%           1.35%
 =====  ==============  ==============  ==============  ==============
 
-The pictures below show the worst drop in each pixel at peak power. They were drawn for
-release 1.0, whose drops agree with those of r27 to 0.01% of the supply in every figure above.
-The slice's picture comes from run r19 and its colour bar ends at 0.6%. The top's comes from
-run r20 and ends at 1.8%.
+The pictures below show the worst drop in each pixel at peak power, from the sign-off runs of
+r27 (``make ir-maps``). The slice's colour bar ends at 0.6% and the top's at 1.8%.
 
 .. image:: images/dcoh_slice_ir.png
-   :alt: static drop of the slice, VDD and VSS, run r19
+   :alt: static drop of the slice, VDD and VSS, run r27
 
 .. image:: images/dcoh_top_ir.png
-   :alt: static drop of the top, VDD and VSS, run r20
+   :alt: static drop of the top, VDD and VSS, run r27
 
-The agent's picture combines the two runs, r20 for the top and r19 for the slices, and its
+The agent's picture combines the two runs of r27, the top's and the slice's, and its
 colour bar ends at the flat limit of 2.4%. Each slice's own map is placed where the top
 places the slice, mirrored for slices 2 and 3, and raised by the top's drop at that slice's
 feed point. The top's own map fills the spine and the channels. Note that the picture takes
@@ -222,7 +220,7 @@ one drop of the top for the whole of a slice, so it does not show how the top's 
 across a slice's straps.
 
 .. image:: images/dcoh_agent_ir.png
-   :alt: flat static drop of the agent, VDD and VSS, runs r19 and r20
+   :alt: flat static drop of the agent, VDD and VSS, run r27
 
 
 Checks
