@@ -254,5 +254,5 @@ database's coordinates exactly, in steps of 1 nm. The generated tables of the r1
 layouts, which the r27 layouts match, are committed as the documents Supply straps of
 dcoh_slice and Supply straps of dcoh_top, written by ``make grid-tables`` with
 ``GRID_LAYOUTS`` set to the build that holds those layouts and ``GRID_OUT=doc/grid``. The
-pictures above were written by ``make ir-maps`` with ``FLAT_SLICE_RUN`` set to run r19's
-slice folder and ``FLAT_TOP_RUN`` to run r20's top folder (``build/signoff/dcoh_top_after``).
+pictures above were written by ``make ir-maps`` on the build of run r27, whose sign-off
+folders are the default ``FLAT_SLICE_RUN`` and ``FLAT_TOP_RUN``.
