@@ -289,3 +289,13 @@ cell and macro area inside the core.
      - 0
      - 4,007 (slice); 6,697 (top)
      - `r27 <r27_record_chain_order.rst>`_
+   * - r28
+     - slice, top
+     - release 1.1 at commit 3c165b9 from a fresh clone: both SIGNOFF PASS under the release bars, own checks, hand-off build with the chain orders
+     - +135.7 (slice); +114.6 (top); +101.1 (flat)
+     - 0
+     - +13.6 (slice); +13.4 (top); +13.0 (flat)
+     - 0
+     - 0
+     - 4,007 (slice); 6,697 (top)
+     - `r28 <r28_release_1_1.rst>`_

@@ -21,11 +21,11 @@ layouts release 1.1 rebuilds.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT, tagged `v1.1`. Both levels are signed off there from a
+Release 1.1 is commit 3c165b9, tagged `v1.1`. Both levels are signed off there from a
 fresh clone with an empty build folder and the locked testbench: `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` built both levels to GDS and gave SIGNOFF PASS at the slice and then
 at the top under the release bars, every own check of `make checks` passed, and `make
-handoff` built the hand-off views with each level's scan chain order (run r28). The figures
+handoff` built 43 hand-off views, each level's scan chain order among them (run r28). The figures
 in `runs/signoff.csv` were written by a `--record` run of their own at commit 9d26fbf, whose
 layouts are the release's (r27). Later commits change only records and documents.
 
@@ -107,7 +107,7 @@ the fast one, both from the sign-off command.
 | coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r28 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r28 |
 | mutants, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 18 of 20 (90%) | r28 |
-| bench time | at most twelve runs, under 40 s together | eleven runs, 226,225 cycles: 10.2 s in the slice's sign-off run, 12.2 s in the top's (r27) | r27 |
+| bench time | at most twelve runs, under 40 s together | eleven runs, 226,225 cycles: 12.2 s in the slice's sign-off run, 11.4 s in the top's | r28 |
 
 The plan's sizes were estimates. At synthesis the slice has 21,150 cells and the top 30,812
 of its own; `doc/plan.rst` (Levels and units) gives each unit's count against its estimate and
