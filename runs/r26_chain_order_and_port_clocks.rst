@@ -212,8 +212,13 @@ routed cells                       158,180    142,531    at most 146,500
 The growth check counts the hold buffers behind the inputs from the port through added cells
 only, which gives 1,990 for 1.0 where r21 counted 2,191 by the register pins that they end at.
 Setup buffers that drive only scan inputs fell from 690 to 147 in the slice and from 537 to
-225 in the top. The order halves the chain length, and the links that remain long are few
-enough that the higher setup margin's buffers, not the scan links, make most of these.
+225 in the top. All 147 of the slice's are ``rebuffer`` cells of setup repair, and 79 of them
+sit on a register output net that also drives functional loads, so the repair put them there
+to take the scan input's load off a critical output rather than to speed up a scan link; the
+rest continue such a buffer or a long link. None feeds a chain's last register. A count by
+the same script on the top finds 158 rebuffers that end at scan inputs alone (86 on shared
+nets), where the growth check's 225 also counts buffers that end at the slices' ``scan_in``
+pins.
 
 The top's clock tree grew from 839 to 1,456 cells. The tree builder made 1,401 buffers (794
 in 1.0), most of them leaf buffers under clock gates, with the same settings, on a placement

@@ -130,7 +130,8 @@ why the far-off ones differ (r21). From synthesis to the routed layout, by class
 | routed cells | 28,073 | 25,338 | 45,888 | 41,179 |
 
 The setup repair buffers that drive only scan inputs fell from 690 to 147 in the slice and
-from 537 to 225 in the top. The top's clock tree grew by 617 cells at the same settings, most
+from 537 to 225 in the top. Most of those left take a scan input's load off a register output
+that a functional path needs fast (r26). The top's clock tree grew by 617 cells at the same settings, most
 of them leaf buffers under clock gates, on a placement that the new slice views changed; r26
 did not find why.
 
