@@ -55,5 +55,7 @@ its final layout (``dcoh_slice/scan_chains.tsv``, 5,688 stages, and
 18 pass), listed in ``MANIFEST.tsv``. Both sign-off runs' recorded inputs (42 and 47) agree
 with the build.
 
-Not run here: CI, which ran on its own in a fresh clone of the documents' commit after this
-run (README), and ``make checks-bad``, which ran on the commit of r26.
+Not run in this sequence: CI and ``make checks-bad``. ``.ci/run`` passed afterwards in a fresh
+clone of commit 08433c1, which has the release's flow and later documents, with an empty
+``HOME`` (12 steps, 459 s). ``make checks-bad`` passed on the commit of r26, and no check has
+changed since.

@@ -206,10 +206,8 @@ bench, coverage and mutant checks in one, and in the other the slice through syn
 floorplan, grid and placement with its floorplan and scan checks, the equivalence of the
 placed slice to its RTL, and the early sign-off of both levels. Each line of output carries
 its lane's name, and CI closes with a count of passed and failed steps. `.ci/run` passed in a
-fresh clone of commit 5983459 with an empty `HOME` in 657 s on 8 threads a lane, while
-another sign-off run shared the machine, against 1,444 s with the steps one after another
-(r19). The bench lane, 635 s of bench, coverage and mutant runs, now sets the time, and the
-layout lane takes 440 s beside it. Other targets:
+fresh clone of commit 08433c1 (the flow of release 1.1) with an empty `HOME` in 459 s on 8
+threads a lane, 12 steps, and in 657 s for release 1.0 on the machine of r25. Other targets:
 
 | target | what it makes |
 |---|---|
