@@ -75,6 +75,16 @@ order table and the final DEF) fell from 87.4 to 43.4 mm in the slice and from 1
 in this session (layouts byte for byte those of r24). Record r21 gave 28.0 and 65.2 mm for
 1.0, measured in a way that this record could not reproduce, so they are not compared here.
 
+The clock tree stage's content stamp lists ``flow/scan_tree.tcl``, ``flow/scan_order.tcl``,
+``flow/scan_links.tcl`` and ``flow/port_clocks.tcl`` (``cts_inputs`` in ``flow/stages.mk``), and
+the trials showed the stage redone for each edit, for example::
+
+    cts of order: new flow/scan_order.tcl
+    cts of dcoh_top: new flow/port_clocks.tcl
+
+The first line is the judged stage in ``build/dcoh_slice/order``, which has a stamp of its own
+and from which nothing is routed.
+
 The first version of the order moved the scan-out stage to a new last register. In the slice's
 first trial sign-off the equivalence check then failed: 18 of 296 SRAM inputs
 (``u_bias_lookup.u_bank1.u_ram/addr_in``) differed from the synthesized netlist, because the

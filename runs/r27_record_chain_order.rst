@@ -79,5 +79,9 @@ final layouts, four-state reset, skew, flat timing, flat IR, the top's feed poin
 slices' reset inputs, the grid plan (23 items), growth by class and the three targets (384,
 994 and 142,531 against 1,000, 1,100 and 146,500).
 
+The layout pictures (``doc/images/dcoh_slice_final.png``, ``doc/images/dcoh_top_final.png``)
+and the IR maps (``doc/images/*_ir.png``, ``make ir-maps``) are drawn from these layouts and
+runs.
+
 Not run here: the release bars, which the command takes only in a run without ``--record``
 (r28), and the hand-off.
