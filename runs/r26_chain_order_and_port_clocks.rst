@@ -71,8 +71,11 @@ latch on each such link would save, and each latch is nearly three times a buffe
 
 The chains' register-to-register Manhattan length (``scripts/chain_wire.py`` on the chain
 order table and the final DEF) fell from 87.4 to 43.4 mm in the slice and from 100.5 to
-84.1 mm in the top. Release 1.0's figures by this script are those of its final DEFs rebuilt
-in this session (layouts byte for byte those of r24). Record r21 gave 28.0 and 65.2 mm for
+84.1 mm in the top. Release 1.0's figures by this script are those of its layouts rebuilt
+for this record from commit ba70618, whose flow, constraints and RTL are 1.0's; their cell
+counts by class equal r21's, and their final DEFs have the MD5 sums ``67b42e92...`` (slice)
+and ``c8eae894...`` (top). Records r23 and r24 give no MD5 sums, so the byte-for-byte match
+with r24 was not checked. Record r21 gave 28.0 and 65.2 mm for
 1.0, measured in a way that this record could not reproduce, so they are not compared here.
 
 The clock tree stage's content stamp lists ``flow/scan_tree.tcl``, ``flow/scan_order.tcl``,
