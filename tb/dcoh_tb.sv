@@ -748,6 +748,9 @@ module dcoh_tb;
     csr_read(REG_STATUS, status, resp);
     if (resp !== RESP_OKAY || status[1:0] !== 2'b01 || status[31:3] !== 0 || $isunknown(status))
       fail($sformatf("STATUS after power-up reads %08h (resp %0d)", status, resp));
+    // the core and register domains were reset together, so the epoch starts at 0
+    if (status[2] !== 1'b0)
+      fail($sformatf("STATUS.epoch after the power-up reset of both domains reads %0d, not 0", status[2]));
     epoch = status[2];
     epoch_known = 1'b1;
     check_counters("after power-up");

@@ -75,14 +75,16 @@ module dcoh_top (
   localparam int SLICES = 4;
 
   // Core reset, epoch and the restart of the memory credits
-  // The epoch bit must survive a core reset, so it flips in the first cycle after every
-  // release, together with mc_credit_init. It is cleared only while the register domain is in
-  // reset too, as at power-up, so that it is known from the start. A reset of the register
-  // block alone leaves it as it is.
+  // The epoch bit must survive a core reset, so it flips in the first cycle after the release
+  // of a reset of the core alone, together with mc_credit_init. A reset in which both domains
+  // are in reset at one clk edge, as at power-up, clears it and marks the reset as joint, and
+  // the core's release that ends a joint reset leaves the epoch at 0, whichever domain is
+  // released first. A reset of the register block alone leaves it as it is.
   logic core_rst_n;
   logic register_rst_n;
   logic core_rst_seen;
   logic reset_release;
+  logic joint_reset;
   logic epoch;
 
   reset_sync u_core_reset (
@@ -105,10 +107,13 @@ module dcoh_top (
   // synchronized reset is used on clk directly, without a synchronizer.
   always_ff @(posedge clk) begin
     core_rst_seen <= core_rst_n;
-    if (!core_rst_n && !register_rst_n)
-      epoch <= 1'b0;
-    else if (reset_release)
-      epoch <= !epoch;
+    if (!core_rst_n && !register_rst_n) begin
+      epoch       <= 1'b0;
+      joint_reset <= 1'b1;
+    end else if (reset_release) begin
+      epoch       <= joint_reset ? 1'b0 : !epoch;
+      joint_reset <= 1'b0;
+    end
   end
 
   // Slice boundary
