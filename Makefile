@@ -121,23 +121,23 @@ check-machine:
 	@[ -d $(PLATFORM_DIR) ] || { echo "the ASAP7 platform is missing at $(PLATFORM_DIR)"; exit 1; }
 
 # CI
-# Two lanes run side by side: the bench with its mutants, and the slice's layout to placement
-# with its checks and both early sign-off runs. A step is not run when the step it needs has
-# failed. CI never places the top, so the top's floorplan is checked only where the build
-# folder already holds a placed top, which is first brought up to date.
+# Two lanes run side by side: the bench with its mutants, and the layout lane: the slice to
+# placement with its checks and its early sign-off run, and the top to placement on the placed
+# slice's views, with its early run and its floorplan check. A step is not run when the step
+# it needs has failed.
 CI_LANES := bench,design-dcoh_slice \
-  synth-dcoh_slice,floorplan-dcoh_slice,pdn-dcoh_slice,place-dcoh_slice,check-place-dcoh_slice,check-floorplan-dcoh_slice,check-floorplan-dcoh_top,equiv-dcoh_slice,early-dcoh_slice,synth-dcoh_top,early-dcoh_top
+  synth-dcoh_slice,floorplan-dcoh_slice,pdn-dcoh_slice,place-dcoh_slice,check-place-dcoh_slice,check-floorplan-dcoh_slice,equiv-dcoh_slice,early-dcoh_slice,synth-dcoh_top,early-dcoh_top,place-dcoh_top,check-floorplan-dcoh_top
 needs.floorplan-dcoh_slice := synth-dcoh_slice
 needs.pdn-dcoh_slice := floorplan-dcoh_slice
 needs.place-dcoh_slice := pdn-dcoh_slice
 needs.check-place-dcoh_slice := place-dcoh_slice
 needs.check-floorplan-dcoh_slice := place-dcoh_slice
-needs.check-floorplan-dcoh_top := place-dcoh_slice
 needs.equiv-dcoh_slice := place-dcoh_slice
 needs.early-dcoh_slice := place-dcoh_slice
 needs.early-dcoh_top := synth-dcoh_top
-only_with.check-floorplan-dcoh_top := $(BUILD)/dcoh_top/place.odb
-ci_entry = $(subst $(space),$(comma),$(foreach step,$(subst $(comma),$(space),$(1)),$(step):$(needs.$(step)):$(only_with.$(step))))
+needs.place-dcoh_top := synth-dcoh_top
+needs.check-floorplan-dcoh_top := place-dcoh_top
+ci_entry = $(subst $(space),$(comma),$(foreach step,$(subst $(comma),$(space),$(1)),$(step):$(needs.$(step))))
 space := $(subst ,, )
 
 .PHONY: ci

@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
+CHECK_NAMES := slvt floorplan utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
   growth growth-targets
 
 include tools/checks.mk
@@ -106,6 +106,32 @@ check-utilization-bad:
 	@$(call expect_failure,utilization,python3 scripts/check_utilization.py --level wide_channel \
 	  --def tests/cases/utilization_wide_channel.def --settings tests/cases/utilization_wide_channel.mk \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) --channel $(SLICE_CHANNEL_UM),block channels)
+
+# floorplan of the latest layout
+# The placed check (make check-floorplan-LEVEL) holds the placed layout to its floorplan. This
+# holds each level's latest layout to the same targets: halos, pin sides, macro orientation,
+# routing layers and the M6 band. Utilization and the chains, which grow after placement, have
+# checks of their own above and below.
+FLOORPLAN_ITEMS := halos pin-sides orientation layers band
+floorplan_cases = tests/cases/floorplan_turned
+floorplan_case = python3 scripts/check_floorplan.py --def $(floorplan_cases)/turned.def \
+  --settings $(floorplan_cases)/turned.mk --limits signoff/dcoh_top.limits.toml \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_dcoh_top) --only $(FLOORPLAN_ITEMS)
+
+check-floorplan:
+	@mkdir -p $(CHECKS_OUT)
+	@rm -f $(CHECKS_OUT)/floorplan.log
+	@status=0; \
+	$(foreach level,$(LEVELS),layout=$(call latest,$(level),def); \
+	  echo "$(level): $$layout" | tee -a $(CHECKS_OUT)/floorplan.log; \
+	  python3 scripts/check_floorplan.py --def $$layout --settings flow/$(level).mk \
+	    --limits signoff/$(level).limits.toml --lef $(level_lefs.$(level)) --only $(FLOORPLAN_ITEMS) \
+	    | tee -a $(CHECKS_OUT)/floorplan.log || status=1;) \
+	exit $$status
+
+check-floorplan-bad:
+	@$(call expect_failure,floorplan_pins,$(floorplan_case),pin sides: .*acc_req_valid.1. on the right edge)
+	@$(call expect_failure,floorplan_orientation,$(floorplan_case),macro orientation: .*recall_west is R0)
 
 # scan shift through every chain
 SCAN_CHAINS.dcoh_slice := 9

@@ -1,7 +1,7 @@
 #!/bin/bash
 # CI steps in lanes that run side by side
 # Usage: ci.sh SUMMARY_DIR THREADS LANE... where a lane is a comma-separated list of
-# step:need:only_with entries. A step runs as 'make STEP'. Lines are prefixed with the lane's
+# step:need entries. A step runs as 'make STEP'. Lines are prefixed with the lane's
 # first step, and the summary keeps the order of the lanes and their steps.
 set -uo pipefail
 
@@ -13,17 +13,14 @@ rm -f "$summary_dir"/lane*.summary
 
 run_lane() {
   local number=$1 entries=$2
-  local failed_steps="" entry step need only_with start result
+  local failed_steps="" entry step need start result
   local summary=$summary_dir/lane$number.summary
   : > "$summary"
   IFS=, read -ra list <<< "$entries"
   for entry in "${list[@]}"; do
-    IFS=: read -r step need only_with <<< "$entry"
+    IFS=: read -r step need <<< "$entry"
     start=$(date +%s)
-    if [ -n "$only_with" ] && [ ! -e "$only_with" ]; then
-      printf '%-28s left out, no %s\n' "$step" "${only_with#"$PWD"/}" >> "$summary"
-      continue
-    elif [ -n "$need" ] && [[ " $failed_steps " == *" $need "* ]]; then
+    if [ -n "$need" ] && [[ " $failed_steps " == *" $need "* ]]; then
       result="not run"
     else
       echo "== $step"
