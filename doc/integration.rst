@@ -239,9 +239,10 @@ reset          clock        asserted alone
 =============  ===========  ==================================================================
 ``rst_n``      ``clk``      drops every request, flip, snoop and recall entry and zeroes every
                             credit. The ready outputs fall at once and the valid outputs at the
-                            next edge. In the first cycle after the release ``mc_credit_init``
-                            pulses and the epoch bit flips, and the ports open once the slices
-                            have cleared their bias tables.
+                            next edge. After the release ``mc_credit_init`` pulses once (its
+                            cycle is in the interface specification, Memory controller ports),
+                            the epoch bit flips, and the ports open once the slices have
+                            cleared their bias tables.
 ``csr_rst_n``  ``csr_clk``  resets the register port, which abandons a transaction in progress.
                             The core and wrapper domains are unaffected.
 ``wrstn``      ``wrck``     returns every instruction register to bypass and abandons any BIST.
@@ -251,7 +252,8 @@ reset          clock        asserted alone
 
 At power-up all three resets are asserted together with the clocks running and then
 released. The core and register resets must overlap for at least one ``clk`` edge, because
-the epoch bit is cleared to 0 only while both domains are in reset. The accelerator ports open
+the epoch reads 0 only after a reset in which both domains were in reset at one ``clk`` edge;
+their releases may then fall in either order. The accelerator ports open
 266 cycles after the release, once the four bias tables are clear (every bench run of r27).
 The first register access is accepted in the first cycle after the register reset's
 synchronized release. Software can poll ``STATUS`` before it sends traffic.
@@ -378,8 +380,8 @@ BIST runs March C- at speed on ``clk`` in operation (``test_mode`` and ``scan_en
 level in BIST first stops taking work and lets the work it holds finish, then runs March on
 all its SRAMs at once. In a slice the bias banks take 2,560 cycles (3.0 us) and the queue SRAM
 1,280, and in the top each recall SRAM takes 640. While the top is in BIST, every
-``acc_req_ready`` is low, and once the top is idle ``h2d_req_ready`` stays low while March
-runs, so the host sees its snoops held for that time.
+``acc_req_ready`` is low, and once the top is idle ``h2d_req_ready`` stays low until the top
+leaves its BIST state, so the host sees its snoops held until the instruction changes.
 
 The top's March waits until every slice has left its BIST state, so both levels are tested in
 two steps.

@@ -115,9 +115,9 @@ write-back credit. Beat 1 of a line always follows beat 0 in the next cycle, wit
 line address. The controller returns a credit by raising its credit input for one cycle per
 credit.
 
-Every credit counter of the agent is zero after a core reset. In the first cycle after the
-core domain leaves reset, the agent raises ``mc_credit_init`` on every port for exactly one
-cycle. On that cycle the controller restarts both channels: it discards a write-back whose
+Every credit counter of the agent is zero after a core reset. ``mc_credit_init`` is high on
+every port for exactly one cycle, which begins at the third rising edge of ``clk`` after
+``rst_n`` rises. On that cycle the controller restarts both channels: it discards a write-back whose
 beat 1 it has not received, and it returns a credit for each entry of each channel that is
 free at that moment. Entries that still hold earlier commands return their credits as they
 drain, as usual. Credits that arrive while the core domain is in reset, or before
@@ -249,8 +249,8 @@ The order that the agent keeps:
 - For one granule, memory commands leave the slice in the order in which the slice took the
   requests into its lookup. Held requests are released in their order of arrival, ahead of
   every later request to that granule.
-- Requests of different granules, and requests of different ports in the same cycle, have no
-  order between them. Two ports that send to one line in one cycle are served in the order of
+- Requests of different granules, and requests of different ports, have no order between
+  them, even to one line and in different cycles. Two ports that send to one line in one cycle are served in the order of
   the slice's round-robin arbiter, which is free.
 
 With no contention, a device-bias request's command appears on ``mc_cmd_valid`` six cycles
@@ -358,7 +358,7 @@ reset alone    effect
                is zero. ``acc_req_ready``, ``h2d_*_ready`` are low and ``mc_*_valid``, ``d2h_*_valid`` are
                low until the slices have cleared their bias tables (about 260 cycles after the release).
                The epoch bit flips, so host messages of the old epoch are dropped and counted. ``mc_credit_init``
-               pulses in the first cycle after the release. The register block keeps running. Its counters are
+               pulses once (Memory controller ports). The register block keeps running. Its counters are
                in the core domain and read as zero after the reset, and ``STATUS.core_ready`` reads 0 until
                the bias tables are clear. The host link's coherence state must be reset with the core, because
                a flip in progress is abandoned.
@@ -384,7 +384,8 @@ Registers
 
 The register block is on ``csr_clk``. Its counters are in the core domain, which is timed
 together with ``csr_clk`` because the two clocks are phase aligned. A write of any value to a
-counter clears it.
+counter clears it. An event in the cycle of the clear counts after it. A write to ``STATUS``
+gets OKAY and changes nothing.
 
 =======  ===============  ======  =============================================================
 offset   name             access  contents
@@ -404,7 +405,8 @@ Every level has a wrapper serial port in the style of IEEE 1500 with a two-bit i
 register (WIR), a one-bit bypass register and a BIST result register. At the top the serial
 path runs from ``wsp_wsi`` through the top's own register, then through slices 0, 1, 2 and 3,
 to ``wsp_wso``. With ``wsp_selectwir`` high the five instruction registers form one path of
-ten bits. The control signals act at the rising edge of ``wrck``. ``wsp_wso`` shows bit 0 of
+ten bits. The control signals act at the rising edge of ``wrck``. After ``wrstn`` rises,
+every level ignores the controls at the first three rising edges of ``wrck``. ``wsp_wso`` shows bit 0 of
 the register that was selected at the previous rising edge, so a shift sequence starts one
 edge after ``wsp_selectwir`` takes its value (a capture cycle serves). Capture loads the selected
 register, and the instruction shift register takes the active instruction. Shift moves the
@@ -426,8 +428,8 @@ While MBIST is the active instruction of a level, the level is in its BIST state
 
 - At the top, every ``acc_req_ready`` goes low. Accepted requests finish, with their flips,
   while the host and memory channels keep running. When every crossbar queue, slice, recall
-  entry, memory port buffer and snoop is idle, the top holds ``h2d_req_ready`` low and runs
-  March C- on both recall SRAMs.
+  entry, memory port buffer and snoop is idle, the top holds ``h2d_req_ready`` low until
+  it leaves its BIST state, and runs March C- on both recall SRAMs.
 - In a slice, the slice stops taking requests into its lookup. Work already in its lookup,
   request queue and tracker finishes, snoops included. Then the slice stops taking snoops and
   runs March C- on its three SRAMs. Requests and snoops that arrive meanwhile wait in its input

@@ -155,8 +155,7 @@ the addresses spread over the slices. In the sustained run (``+test=workload``) 
 sends to the four slices in turn, and the run prints ``FIGURE requests_per_cycle``. Its
 target is at least 3.96, where the missing 1% covers the lookup cycles that the bias writes
 of the four flips take. The run with uniformly random slices (``+test=random``) reports its
-rate too, which the per-slice queues behind each skid register keep near four. Only the
-latency run (``+test=latency``) prints ``FIGURE device_read_latency``.
+rate too. Only the latency run (``+test=latency``) prints ``FIGURE device_read_latency``.
 
 Every flow across the boundary is credited. A credit comes back in four cycles at best. The
 receiver captures a transfer one cycle after it is sent, frees the slot and registers the
