@@ -8,7 +8,7 @@ TREE_STAGES := final eco route cts
 CHECK_TIMEOUT ?= 1800
 KIT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SLICE_VIEWS = $(BUILD)/dcoh_slice/abstract
-CHECK_NAMES := slvt floorplan utilization scan chains reset-x skew flat-timing flat-ir power-sources reset-release grid-plan \
+CHECK_NAMES := slvt floorplan utilization scan chains reset-x epoch skew flat-timing flat-ir power-sources reset-release grid-plan \
   growth growth-targets
 
 include tools/checks.mk
@@ -196,6 +196,19 @@ check-reset-x: checks-netlists
 	$(call reset_run,netlist,$(scan_netlists.dcoh_top) $(reset_models)) | tee $(CHECKS_OUT)/dcoh_top/reset_netlist.log \
 	  || status=1; \
 	exit $$status
+
+# the epoch across resets of the core and register domains, on the RTL
+epoch_run = python3 scripts/epoch_resets.py --top dcoh_top --files $(RTL_FILES_dcoh_top) $(reset_models) \
+  --kit-models $(KIT_CELL_MODELS) \
+  --simulate '$(CHECK_SIMULATE)' --timeout $(CHECK_TIMEOUT)
+
+check-epoch:
+	@mkdir -p $(CHECKS_OUT)/dcoh_top
+	@$(epoch_run) --work $(CHECKS_OUT)/dcoh_top/epoch | tee $(CHECKS_OUT)/dcoh_top/epoch.log
+
+check-epoch-bad:
+	@$(call expect_failure,epoch,$(epoch_run) --work $(CHECKS_OUT)/bad/epoch \
+	  --edit tests/cases/epoch_flip_on_joint_release.edit,epoch dcoh_top power-up)
 
 check-reset-x-bad:
 	@$(call expect_failure,reset-x,python3 scripts/reset_x.py --top reset_unreset --kind rtl \
