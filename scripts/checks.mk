@@ -423,10 +423,14 @@ growth_targets = python3 scripts/growth_targets.py --block dcoh_slice $(1) --cop
   --scan-hold-max $(GROWTH_SCAN_HOLD_MAX) --input-hold-max $(GROWTH_INPUT_HOLD_MAX) --routed-max $(GROWTH_ROUTED_MAX)
 target_cases = tests/cases/growth_targets
 
+# A target that stays missed has a row in signoff/pending (agent:growth-targets:ITEM), which
+# keeps it open and printed; a row under a met target fails.
 check-growth-targets: check-growth
 	@$(call growth_targets,$(CHECKS_OUT)/dcoh_slice/growth.rpt,$(CHECKS_OUT)/dcoh_top/growth.rpt) \
-	  | tee $(CHECKS_OUT)/growth_targets.log
+	  --pending signoff/pending | tee $(CHECKS_OUT)/growth_targets.log
 
 check-growth-targets-bad:
 	@$(call expect_failure,growth-targets,$(call growth_targets,$(target_cases)/slice.rpt,$(target_cases)/top.rpt),\
 	hold buffers behind dcoh_top)
+	@$(call expect_failure,growth-targets-pending,$(call growth_targets,$(target_cases)/slice.rpt,$(target_cases)/top.rpt) \
+	  --pending $(target_cases)/pending_met,routed cells in the agent: .*must be removed)

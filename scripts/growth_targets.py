@@ -49,6 +49,30 @@ def read_report(path, level):
     return int(head.group(3)), rows
 
 
+PENDING_PREFIX = "agent:growth-targets:"
+
+
+def read_pending(path):
+    """Rows of the pending list that name a growth target, by item: a target still open."""
+    rows = {}
+    if path is None:
+        return rows
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"pending list {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if not key.startswith(PENDING_PREFIX):
+            continue
+        if not reason.strip():
+            raise Unreadable(f"{path}:{number}: the row for {key} gives no reason")
+        rows[key[len(PENDING_PREFIX):]] = reason.strip()
+    return rows
+
+
 def need(rows, key, path):
     if key not in rows:
         raise Unreadable(f"growth report {path} has no row '{key}'")
@@ -64,9 +88,10 @@ def main():
     parser.add_argument("--scan-hold-max", type=int, required=True)
     parser.add_argument("--input-hold-max", type=int, required=True)
     parser.add_argument("--routed-max", type=int, required=True)
+    parser.add_argument("--pending", help="pending list whose agent:growth-targets:ITEM rows keep a missed target open")
     arguments = parser.parse_args()
 
-    passed = failed = 0
+    passed = failed = opened = 0
     try:
         block_level, block_path = arguments.block
         top_level, top_path = arguments.top
@@ -98,19 +123,37 @@ def main():
         print(f"FIGURE {LABEL} routed cells in the agent, fill, taps and decaps left out: {routed_sum} = "
               f"{routed_total:,}")
 
-        for name, figure, target in (
-                ("scan-path hold buffers in the agent", scan_total, arguments.scan_hold_max),
-                (f"hold buffers behind {top_level}'s input ports", input_total, arguments.input_hold_max),
-                ("routed cells in the agent", routed_total, arguments.routed_max)):
+        # A missed target with a pending row stays open, and a row under a met target fails,
+        # as rows of the sign-off's pending list do.
+        pending = read_pending(arguments.pending)
+        targets = (
+            ("scan-path-hold", "scan-path hold buffers in the agent", scan_total, arguments.scan_hold_max),
+            ("input-port-hold", f"hold buffers behind {top_level}'s input ports", input_total,
+             arguments.input_hold_max),
+            ("routed-cells", "routed cells in the agent", routed_total, arguments.routed_max))
+        for item in sorted(set(pending) - {target[0] for target in targets}):
+            print(f"FAIL {LABEL} pending row {PENDING_PREFIX}{item} names no target")
+            failed += 1
+        for item, name, figure, target in targets:
             ok = figure <= target
-            print(f"{'PASS' if ok else 'FAIL'} {LABEL} {name}: {figure:,}, target at most {target:,}")
-            passed += ok
-            failed += not ok
+            text = f"{LABEL} {name}: {figure:,}, target at most {target:,}"
+            if ok and item in pending:
+                print(f"FAIL {text}; the pending row {PENDING_PREFIX}{item} must be removed")
+                failed += 1
+            elif ok:
+                print(f"PASS {text}")
+                passed += 1
+            elif item in pending:
+                print(f"OPEN {text}; pending: {pending[item]}")
+                opened += 1
+            else:
+                print(f"FAIL {text}")
+                failed += 1
     except Unreadable as error:
         print(f"ERROR {LABEL}: {error}")
-        print(f"{LABEL}: {passed} passed, {failed + 1} failed")
+        print(f"{LABEL}: {passed} passed, {failed + 1} failed, {opened} open")
         return 2
-    print(f"{LABEL}: {passed} passed, {failed} failed")
+    print(f"{LABEL}: {passed} passed, {failed} failed, {opened} open")
     return 1 if failed else 0
 
 
