@@ -16,16 +16,16 @@ dcoh_slice,timed_endpoints,47424
 dcoh_slice,wire_length_um,274222
 dcoh_top,bench_device_read_latency,6
 dcoh_top,bench_requests_per_cycle,4
-dcoh_top,cell_area_um2,6697.22
+dcoh_top,cell_area_um2,6772.96
 dcoh_top,core_area_um2,18146.8
 dcoh_top,die_area_um2,65812.1
-dcoh_top,excepted_endpoints,5592
+dcoh_top,excepted_endpoints,5596
 dcoh_top,exceptions,20
-dcoh_top,hold_slack_ns,0.01335
+dcoh_top,hold_slack_ns,0.013175
 dcoh_top,max_delays_ns,33.528
 dcoh_top,period_ns,1.176
-dcoh_top,power_mw,90.7098
-dcoh_top,setup_slack_ns,0.114623
-dcoh_top,synth_cells,30812
-dcoh_top,timed_endpoints,93808
-dcoh_top,wire_length_um,778851
+dcoh_top,power_mw,90.2089
+dcoh_top,setup_slack_ns,0.062428
+dcoh_top,synth_cells,30743
+dcoh_top,timed_endpoints,93814
+dcoh_top,wire_length_um,771496

@@ -1,7 +1,7 @@
 Supply straps of dcoh_slice
 ===========================
 
-Written by scripts/grid_straps.py (make grid-tables) from the special nets of the final DEF of dcoh_slice in the layouts signed off in runs r19 and r20; the layouts of run r27 give the same table.
+Written by scripts/grid_straps.py (make grid-tables) from the special nets of the final DEF of dcoh_slice in the layouts signed off in runs r19 and r20; the layouts of runs r27 and r29 give the same table.
 The die is 106.016 x 106.016 um.
 Coordinates are in um from the die's lower left corner. First and last are the centre lines of
 the first and last strap, the extent runs along the straps, and a strap cut in pieces counts

@@ -1,7 +1,7 @@
 Supply straps of dcoh_top
 =========================
 
-Written by scripts/grid_straps.py (make grid-tables) from the special nets of the final DEF of dcoh_top in the layouts signed off in runs r19 and r20; the layouts of run r27 give the same table.
+Written by scripts/grid_straps.py (make grid-tables) from the special nets of the final DEF of dcoh_top in the layouts signed off in runs r19 and r20; the layouts of runs r27 and r29 give the same table.
 The die is 223.328 x 294.688 um.
 Coordinates are in um from the die's lower left corner. First and last are the centre lines of
 the first and last strap, the extent runs along the straps, and a strap cut in pieces counts
