@@ -17,14 +17,15 @@ manifest. Port functions and protocols are specified in the *Margarite-DCOH inte
 specification*, and the derivation of sizes and margins is in the *Margarite-DCOH
 implementation plan*. These notes give what the chip needs beyond them.
 
-Every figure below names the run that made it. Figures come from run r27 on the layouts of
-release 1.1, unless a row or sentence names another run. Run r27 signed off the slice and
-the top at commit 9d26fbf and ran the project's own checks on the same layouts in the same
-command. Release 1.1 changes the layouts alone. The scan chains follow the built clock tree,
-the top's registers behind the accelerator and host inputs take their clocks earlier on the
-tree, and timing repair keeps more setup slack. The RTL, the constraints and the grid are
-those of release 1.0 (commit 5983459, run r24), whose layouts are byte for byte those of runs
-r19 and r20. Power and IR drop are estimates, as are timing figures through the SRAMs (see
+Every figure below names the run that made it. Figures come from run r29 on the layouts of
+release 1.2, unless a row or sentence names another run. Run r29 signed off the slice and
+the top and ran the project's own checks on the same layouts in the same command. Release
+1.2 repairs the epoch after a joint reset of the core and register domains, which adds one
+register to the top; the slice's layout is byte for byte that of release 1.1 (run r27), and
+the top was laid out again with release 1.1's flow. Release 1.1 changed the layouts of
+release 1.0 alone: the scan chains follow the built clock tree, the top's registers behind the
+accelerator and host inputs take their clocks earlier on the tree, and timing repair keeps
+more setup slack. Power and IR drop are estimates, as are timing figures through the SRAMs (see
 Estimates and open items).
 
 
@@ -36,7 +37,7 @@ form the north row, mirrored about the x axis, so every slice's pin edge faces t
 two slices of a row are 10.144 um apart, and this channel holds only wires (the clock trunk
 runs up it from the south edge), since its cell rows are cut out. The spine is 81.504 um tall
 and spans the whole width. Coordinates are in micrometres from the top's lower left corner,
-as in its final DEF (run r27's layout, placed as in release 1.0).
+as in its final DEF (run r29's layout, placed as in release 1.0).
 
 ===============================  ==================  ===========  ==================  ==================
 instance                         origin              orientation  x span              y span
@@ -105,7 +106,7 @@ Pins
 The top has 2,187 signal pins and no pin on its north edge. Each pin lies on the die edge,
 and its layer follows the edge: horizontal layers (M4, M6) on the west and east edges and
 vertical layers (M5, M7) on the south edge. The spans are given along the edge, in top
-coordinates, from the final DEF (run r27's layout, the same as in release 1.0).
+coordinates, from the final DEF (run r29's layout, the same as in release 1.0).
 
 ==============  ==============================  ======  =====  =====  =====  =====  ===================
 edge            interface                       pins    M4     M5     M6     M7     span (um)
@@ -169,13 +170,13 @@ The constraints define both clocks from time 0 and time every path between them,
 sign-off configuration declares them related, so the register block reads the core domain's
 counters without a synchronizer. The agent pads the root of its ``csr_clk`` tree to the core
 tree's insertion delay at the top's registers, and the skew check holds the two mean
-insertion delays within 50 ps of each other (measured with ``csr_clk`` 22.7 ps later at the
-slow corner and 17.9 ps earlier at the fast one, r27). Any skew that the chip adds between the
+insertion delays within 50 ps of each other (measured with ``csr_clk`` 4.8 ps earlier at the
+slow corner and 16.9 ps earlier at the fast one, r29). Any skew that the chip adds between the
 two ports comes out of the hold slack of the paths between the domains. At the fast corner
-that is 38.3 ps from ``clk`` to ``csr_clk`` and 69.8 ps from ``csr_clk`` to ``clk``, so
-``csr_clk`` may arrive at most about 38 ps after ``clk`` and about 70 ps before it. These two
+that is 35.3 ps from ``clk`` to ``csr_clk`` and 99.7 ps from ``csr_clk`` to ``clk``, so
+``csr_clk`` may arrive at most about 35 ps after ``clk`` and about 100 ps before it. These two
 slacks are not figures of the sign-off command. They were timed by the layout tool on the
-final top of r27 with that run's fast-corner parasitics.
+final top of r29 with that run's fast-corner parasitics.
 
 ``wrck`` is asynchronous to both. Every crossing between ``wrck`` and ``clk`` passes a
 two-flop synchronizer with its data held and qualified, and the constraints bound each such
@@ -191,35 +192,37 @@ delay below, for example as the pin insertion delay of the agent's clock ports.
 clock        level     mean insertion, slow    mean insertion,         mean insertion, fast
                                                typical
 ===========  ========  ======================  ======================  ======================
-``clk``      top       437.3 ps                325.4 ps                264.6 ps
-``csr_clk``  top       470.1 ps                331.4 ps                253.5 ps
-``wrck``     top       271.4 ps                207.4 ps                172.9 ps
+``clk``      top       473.2 ps                338.6 ps                262.8 ps
+``csr_clk``  top       477.8 ps                332.5 ps                250.0 ps
+``wrck``     top       335.8 ps                240.7 ps                186.3 ps
 ``clk``      slice     274.7 ps                193.2 ps                147.9 ps
 ``wrck``     slice     111.9 ps                78.5 ps                 59.9 ps
 ===========  ========  ======================  ======================  ======================
 
 The figures are the sign-off runs' mean clock arrival at the level's own registers, each
-taken midway between early and late arrival (r27). The slice's figures count from the
-slice's clock pin. The skew check reads the late arrival at every register of the top (r27).
+taken midway between early and late arrival (r29; the slice's are those of r27 too). The
+slice's figures count from the slice's clock pin. The skew check reads the late arrival at
+every register of the top (r29).
 
 ===========  ======  =========  ====================  =========  ====================  =========
 clock        level   registers  insertion, slow       skew,      insertion, fast       skew,
                                                       slow                             fast
 ===========  ======  =========  ====================  =========  ====================  =========
-``clk``      top     10,287     415.5 to 487.4 ps     71.8 ps    247.6 to 292.2 ps     44.7 ps
-``csr_clk``  top     55         488.1 to 489.2 ps     1.1 ps     260.6 to 262.0 ps     1.4 ps
-``wrck``     top     27         288.1 to 289.5 ps     1.4 ps     178.5 to 184.4 ps     5.8 ps
+``clk``      top     10,288     450.7 to 527.0 ps     76.3 ps    249.5 to 294.3 ps     44.8 ps
+``csr_clk``  top     55         500.9 to 502.2 ps     1.3 ps     260.7 to 261.7 ps     1.0 ps
+``wrck``     top     27         352.2 to 354.7 ps     2.5 ps     193.8 to 195.8 ps     2.0 ps
 ===========  ======  =========  ====================  =========  ====================  =========
 
 The core tree's skew in the top includes the registers behind the accelerator and host
 inputs, which are clocked from earlier on the tree, at most 50 ps ahead of the mean, so that
-they meet hold against the inputs' minimum delay of 0 with few hold buffers.
+they meet hold against the inputs' minimum delay of 0 with fewer hold buffers (1,485 hold
+buffers stand behind those inputs in r29).
 
-The core tree reaches the buffers that drive the slices' clock pins 198 to 210 ps after the
-port at the slow corner and 119 to 127 ps after it at the fast one (r27). The slice's own tree
-adds a mean of 299.9 ps and 160.2 ps, by the late arrival as in the table above. The slices'
-registers are therefore clocked about 30 to 45 ps after the mean of the top's own registers
-(466.0 ps) at the slow corner, and within 10 ps of it (279.3 ps) at the fast one.
+The core tree reaches the buffers that drive the slices' clock pins 249.6 to 251.8 ps after
+the port at the slow corner and 129.8 to 132.7 ps after it at the fast one (r29). The slice's
+own tree adds a mean of 299.9 ps and 160.2 ps, by the late arrival as in the table above. The
+slices' registers are therefore clocked about 43 to 46 ps after the mean of the top's own
+registers (506.2 ps) at the slow corner, and 12 to 15 ps after it (277.9 ps) at the fast one.
 
 The constraints assume 35 ps of setup uncertainty and 8 ps of hold uncertainty on every clock
 in every mode, with a 50% duty cycle, 5% derates on cells and nets and 10% on the SRAMs. The
@@ -254,7 +257,7 @@ At power-up all three resets are asserted together with the clocks running and t
 released. The core and register resets must overlap for at least one ``clk`` edge, because
 the epoch reads 0 only after a reset in which both domains were in reset at one ``clk`` edge;
 their releases may then fall in either order. The accelerator ports open
-266 cycles after the release, once the four bias tables are clear (every bench run of r27).
+266 cycles after the release, once the four bias tables are clear (every bench run of r29).
 The first register access is accepted in the first cycle after the register reset's
 synchronized release. Software can poll ``STATUS`` before it sends traffic.
 
@@ -313,10 +316,10 @@ and the slice. What the chip allows beyond that at the bumps is its own budget.
 ================================  ======  =========================  =========================  ===
 path                              budget  measured VDD               measured VSS               run
 ================================  ======  =========================  =========================  ===
-slice, M6 straps to cells         0.6%    0.53% (3.74 mV)            0.55% (3.85 mV)            r27
-top, bump to a slice's M6 straps  1.8%    1.53% (10.69 mV), slice 1  1.63% (11.39 mV), slice 0  r27
-flat, bump to cell, peak power    2.4%    2.06% (14.43 mV)           2.18% (15.24 mV)           r27
-flat, bump to cell, 1.25 x peak   3.0%    2.58%                      2.72%                      r27
+slice, M6 straps to cells         0.6%    0.53% (3.74 mV)            0.55% (3.85 mV)            r29
+top, bump to a slice's M6 straps  1.8%    1.53% (10.69 mV), slice 1  1.63% (11.38 mV), slice 0  r29
+flat, bump to cell, peak power    2.4%    2.06% (14.43 mV)           2.18% (15.23 mV)           r29
+flat, bump to cell, 1.25 x peak   3.0%    2.58%                      2.72%                      r29
 ================================  ======  =========================  =========================  ===
 
 The worst point is at the queue SRAM of a south slice. All these figures are estimates (see
@@ -329,19 +332,19 @@ slice taking a request each cycle, a flip in each slice and the recall buffer st
 ==========================  ============  =====
 part                        power         run
 ==========================  ============  =====
-one slice                   18.3 mW       r27
-of it, its three SRAMs      14.7 mW       r27
-four slices                 73.3 mW       r27
-two recall SRAMs            8.9 mW        r27
-the spine's logic           8.5 mW        r27
-agent                       90.7 mW       r27
+one slice                   18.3 mW       r29
+of it, its three SRAMs      14.7 mW       r29
+four slices                 73.3 mW       r29
+two recall SRAMs            8.9 mW        r29
+the spine's logic           8.0 mW        r29
+agent                       90.2 mW       r29
 ==========================  ============  =====
 
 The top's run counts each slice with the power of the slice's own passing run and gives
 82.2 mW for its macros, the four slices and the two recall SRAMs together. The split between
-them follows from the slice's figure. Leakage is 0.40 mW in each slice and 0.31 mW in the
-top's own cells (r27). At 0.7 V the agent draws about 130 mA, or about 13 mA for each VDD bump on
-average (estimate, r27).
+them follows from the slice's figure. Leakage is 0.40 mW in each slice and 0.28 mW in the
+top's own cells (r29). At 0.7 V the agent draws about 129 mA, or about 13 mA for each VDD bump on
+average (estimate, r29).
 
 
 Test access
@@ -406,7 +409,7 @@ top                   recall beat 0 SRAM: done, pass, address[5:0];          0x0
                       recall beat 1 SRAM: the same
 ====================  =====================================================  ==============
 
-Each slice read 0x00300C03 in the bench's BIST run (r27). A failing macro shows pass
+Each slice read 0x00300C03 in the bench's BIST run (r29). A failing macro shows pass
 at 0 and its first failing address. A slice that has been in BIST clears its bias table on
 leaving it, so every granule of that slice is back in host bias and its next request starts
 a flip. BIST during operation is therefore correct but costs flips.
@@ -421,15 +424,15 @@ its paths by eight core periods (9.4 ns), so the tester changes it at least one 
 ahead of the next active clock edge. Sign-off holds both ``test_mode`` and ``scan_en``
 constant in each mode.
 
-The chain lengths are those that the scan check flushed through the routed netlists (r27).
+The chain lengths are those that the scan check flushed through the routed netlists (r29).
 A chain marked inverting returns its input inverted. The slice's chains 0 and 1 invert, and
 as each top chain from 10 to 17 passes all four slices, those chains do not.
 
 ==============  ===========  ======  =====================================  ===============  =========
 scan bits       clock        chains  contents                               flops a chain    inverting
 ==============  ===========  ======  =====================================  ===============  =========
-``[4:0]``       ``clk``      5       the top's own core chains              1,286            no
-``[7:5]``       ``clk``      3       the top's own core chains              1,285            yes
+``[5:0]``       ``clk``      6       the top's own core chains              1,286            no
+``[7:6]``       ``clk``      2       the top's own core chains              1,285            yes
 ``[8]``         ``csr_clk``  1       the register block                     51               yes
 ``[9]``         ``wrck``     1       the top's wrapper port                 25               yes
 ``[11:10]``     ``clk``      2       slice chains 0 and 1 through slices 0  2,828 (4 x 707)  no
@@ -440,7 +443,7 @@ scan bits       clock        chains  contents                               flop
                                      slices 0 to 3
 ==============  ===========  ======  =====================================  ===============  =========
 
-The chains hold all 33,113 scan flops of the agent, and the longest takes 28.3 us to load at
+The chains hold all 33,114 scan flops of the agent, and the longest takes 28.3 us to load at
 10 ns. The reset synchronizers keep their asynchronous flops and stay off the chains.
 
 Within each chain the registers follow the clock tree (the order changed in release 1.1),
@@ -514,9 +517,9 @@ from the kit's Liberty views, which are typical only.
 ============================  ============================  ================  ==================  ===================  ===
 level                         setup, ``func`` and ``bist``  setup, ``shift``  setup, ``wrapper``  hold, every mode     run
 ============================  ============================  ================  ==================  ===================  ===
-slice                         +135.7 ps                     +3,892.8 ps       +5,588.2 ps         +13.6 ps             r27
-top                           +114.6 ps                     +4,878.5 ps       +5,452.6 ps         +13.4 ps             r27
-flat, four slices in the top  +101.1 ps                                                           +13.0 ps (``func``)  r27
+slice                         +135.7 ps                     +3,892.8 ps       +5,588.2 ps         +13.6 ps             r29
+top                           +62.4 ps                      +4,977.1 ps       +5,443.7 ps         +13.2 ps             r29
+flat, four slices in the top  +41.1 ps                                                            +13.3 ps (``func``)  r29
 ============================  ============================  ================  ==================  ===================  ===
 
 Setup slack is at the slow corner and hold slack at the fast one, where each is least.
@@ -532,13 +535,13 @@ Throughput and latency
 
 Each slice takes one request a cycle, so the agent takes four a cycle when the ports' requests
 spread evenly over the slices. All figures come from the bench at RTL, which every sign-off
-run repeats (r27 gave the figures of r19 and r20).
+run repeats (r29 gave the figures of r19, r20 and r27).
 
 ====================================  ==================  ======================================  ========
 figure                                bench run           result                                  run
 ====================================  ==================  ======================================  ========
-sustained rate, a flip in each slice  ``+test=workload``  4.000 requests a cycle (at least 3.96)  r27
-rate with uniformly random slices     ``+test=random``    3.425 requests a cycle                  r27
+sustained rate, a flip in each slice  ``+test=workload``  4.000 requests a cycle (at least 3.96)  r29
+rate with uniformly random slices     ``+test=random``    3.425 requests a cycle                  r29
 device-bias read latency              ``+test=latency``   6 cycles in all 48 probes (at most 9)   r27
 four ports into one slice             ``+test=latency``   50 requests each in 200 cycles          r27
 ====================================  ==================  ======================================  ========
@@ -565,7 +568,7 @@ most, so a flip running alone takes a little over 2,048 cycles (about 2.4 us). A
 that one channel, so flips in several slices at once take longer each, and the agent as a whole
 completes at most about one flip every 2,048 cycles. The bench's slice run starts thirty-eight
 flips in slice 0 at once, and they had asked for all their 77,824 lines before cycle 78,326 of
-the run (r27), close to the one request a cycle that the channel allows. The rate holds
+the run (r29), close to the one request a cycle that the channel allows. The rate holds
 only while the host accepts a request each cycle and answers within the 64 recall buffer
 entries, each of which holds its line from the request until the line is done. A host that
 takes longer than 64 cycles from request to answer slows every flip in proportion.

@@ -535,7 +535,8 @@ the agent 92.2 mW, and the top's drop is 1.18% on VDD and 1.69% on VSS; the slic
 unchanged. On the grouped-gate netlist of commit a73625f (run r19) a slice draws 18.3 mW and
 its own drop is 0.53% (VDD) and 0.55% (VSS), both at the queue SRAM; the agent draws
 90.4 mW, and the top's drop is 1.53% on VDD and 1.63% on VSS (run r20). The layouts of
-release 1.1 (run r27) draw 90.7 mW for the agent and 18.3 mW for a slice, with the same drops.
+release 1.1 (run r27) draw 90.7 mW for the agent and 18.3 mW for a slice, and those of release
+1.2 (run r29) 90.2 mW and 18.3 mW, with the same drops.
 
 
 Test

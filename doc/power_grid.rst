@@ -10,10 +10,10 @@ stacks and the SRAMs' M4 supply bars through single vias. The spine has M6 and M
 its own under the same M7 stripes.
 
 Coordinates below are in micrometres from the lower left corner of each level's own die.
-They are those of the layouts of release 1.1, which run r27 signed off, the slice 106.016 um
-square and the top 223.328 x 294.688 um. Release 1.1 changed the cells and signal wiring but
-not the grid, so its straps, vias and bumps are those of release 1.0 (run r24, whose layouts
-are those of runs r19 and r20).
+They are those of the layouts of release 1.2, which run r29 signed off, the slice 106.016 um
+square and the top 223.328 x 294.688 um. Releases 1.1 and 1.2 changed the cells and signal
+wiring but not the grid, so their straps, vias and bumps are those of release 1.0 (run r24,
+whose layouts are those of runs r19 and r20).
 
 
 Layers
@@ -21,7 +21,7 @@ Layers
 
 Every supply layer of both levels is listed below. The pitch is the step between two straps
 of the same net, the first figure is the centre line of the lowest or westmost strap, and the
-count is the number of straps of that net in the r27 layouts, the same as in the r19 and r20
+count is the number of straps of that net in the r29 layouts, the same as in the r19 and r20
 layouts. The check of the grid (section Checks) compares this table with the straps built.
 
 ==========  ===  =====  ==========  ==========  ==========  ==========  =====  ==============================
@@ -85,7 +85,7 @@ M8 to M9     13 x 13                0.040, 0.114      every crossing
 ===========  =====================  ================  =======================================
 
 The generated tables (section Checks) give the count of each array in the r19 and r20
-layouts, which the r27 layouts match.
+layouts, which the r27 and r29 layouts match.
 
 
 Bumps
@@ -93,7 +93,7 @@ Bumps
 
 The bumps sit on a 50 um array centred on the die, in four columns and five rows, with VDD
 and VSS alternating along both. That gives 10 bumps of each net, and the middle row lies on
-the spine. The positions are those of the r27 layout's grid stage, unchanged since r20.
+the spine. The positions are those of the r29 layout's grid stage, unchanged since r20.
 
 ==============  ===========  ===========  ============  ============
 row (y, um)     x = 36.664   x = 86.664   x = 136.664   x = 186.664
@@ -110,7 +110,7 @@ at (36.664, 47.344) covers the VDD stripes at x = 30.414, 35.414 and 40.414. The
 feeds every such stripe of the bump's own net at five points over the pad's height, here at
 y = 41.344, 44.344, 47.344, 50.344 and 53.344, which makes 150 feed points a net. The top's
 grid stage writes these points, and ``make power-sources`` copies them into the top's
-sign-off configuration. At the r27 peak power of 90.7 mW the agent draws 130 mA at 0.7 V,
+sign-off configuration. At the r29 peak power of 90.2 mW the agent draws 129 mA at 0.7 V,
 about 13 mA for each VDD bump (an estimate, see section IR drop).
 
 
@@ -163,9 +163,9 @@ where they are in x. The slices' x origins, 0.576 and 116.736, are multiples of 
 which is four M5 tracks and three M7 tracks, so the slice's M5 straps also stay on the top's
 M5 tracks (slice 0's first VDD strap lies at x = 2.124 = 0.012 + 44 × 0.048).
 
-The check of the grid takes each of the 1,386 M6 to M7 arrays that the r27 top places over a
+The check of the grid takes each of the 1,386 M6 to M7 arrays that the r29 top places over a
 slice back into the slice's coordinates through that slice's orientation. Every one lands on
-an r27 slice strap of its own net, and every strap of every slice is reached.
+an r29 slice strap of its own net, and every strap of every slice is reached.
 
 
 IR drop
@@ -176,23 +176,24 @@ scales with the current, so that is 2.4% at peak power. The drops of the two lev
 the way from a bump to a cell in a slice, and we share the 2.4% as 1.8% in the top and 0.6%
 in the slice. The figures are the sign-off runs' static drops at peak power in the typical
 corner at 0.7 V. They are estimates, because the SRAMs' power comes from their Liberty views.
-At peak power a slice draws 18.3 mW and the agent 90.7 mW (r27).
+At peak power a slice draws 18.3 mW and the agent 90.2 mW (r29).
 
 ==================  ==========  ==========  ==========  ========================================
 level               budget      VDD         VSS         run
 ==================  ==========  ==========  ==========  ========================================
-slice               0.6%        0.534%      0.550%      r27
-top                 1.8%        1.53%       1.63%       r27, at the feed point of slice 1 (VDD)
+slice               0.6%        0.534%      0.550%      r29
+top                 1.8%        1.53%       1.63%       r29, at the feed point of slice 1 (VDD)
                                                         and slice 0 (VSS)
-flat, peak          2.4%        2.06%       2.18%       r27, ``make check-flat-ir``
-flat, 1.25 x peak   3%          2.58%       2.72%       r27, ``make check-flat-ir``
+flat, peak          2.4%        2.06%       2.18%       r29, ``make check-flat-ir``
+flat, 1.25 x peak   3%          2.58%       2.72%       r29, ``make check-flat-ir``
 ==================  ==========  ==========  ==========  ========================================
 
 The slice's worst drop, 3.74 mV on VDD and 3.85 mV on VSS, lies at the queue SRAM
 (``u_request_queue.u_payload.u_regfile``) in the south-east corner, which two M5 strap pairs
 cross. The top's analysis gives each slice a single voltage at its centre, its feed point.
 The flat drop of a slice is that feed point's drop plus the slice's own worst drop, and the
-top's own cells see at most 4.53 mV (VDD) and 4.94 mV (VSS). By slice, r27 gives these drops:
+top's own cells see at most 4.52 mV (VDD) and 5.32 mV (VSS). By slice, r29 gives these drops,
+the same as r27's:
 
 =====  ==============  ==============  ==============  ==============
 slice  top, VDD        top, VSS        flat, VDD       flat, VSS
@@ -204,15 +205,15 @@ slice  top, VDD        top, VSS        flat, VDD       flat, VSS
 =====  ==============  ==============  ==============  ==============
 
 The pictures below show the worst drop in each pixel at peak power, from the sign-off runs of
-r27 (``make ir-maps``). The slice's colour bar ends at 0.6% and the top's at 1.8%.
+r29 (``make ir-maps``). The slice's colour bar ends at 0.6% and the top's at 1.8%.
 
 .. image:: images/dcoh_slice_ir.png
-   :alt: static drop of the slice, VDD and VSS, run r27
+   :alt: static drop of the slice, VDD and VSS, run r29
 
 .. image:: images/dcoh_top_ir.png
-   :alt: static drop of the top, VDD and VSS, run r27
+   :alt: static drop of the top, VDD and VSS, run r29
 
-The agent's picture combines the two runs of r27, the top's and the slice's, and its
+The agent's picture combines the two runs of r29, the top's and the slice's, and its
 colour bar ends at the flat limit of 2.4%. Each slice's own map is placed where the top
 places the slice, mirrored for slices 2 and 3, and raised by the top's drop at that slice's
 feed point. The top's own map fills the spine and the channels. Note that the picture takes
@@ -220,7 +221,7 @@ one drop of the top for the whole of a slice, so it does not show how the top's 
 across a slice's straps.
 
 .. image:: images/dcoh_agent_ir.png
-   :alt: flat static drop of the agent, VDD and VSS, run r27
+   :alt: flat static drop of the agent, VDD and VSS, run r29
 
 
 Checks
@@ -251,8 +252,8 @@ a top whose vias over a mirrored block sit where the drawn block has its straps.
 
 The tables are read from the special nets of each level's final DEF, which holds the
 database's coordinates exactly, in steps of 1 nm. The generated tables of the r19 and r20
-layouts, which the r27 layouts match, are committed as the documents Supply straps of
+layouts, which the r27 and r29 layouts match, are committed as the documents Supply straps of
 dcoh_slice and Supply straps of dcoh_top, written by ``make grid-tables`` with
 ``GRID_LAYOUTS`` set to the build that holds those layouts and ``GRID_OUT=doc/grid``. The
-pictures above were written by ``make ir-maps`` on the build of run r27, whose sign-off
+pictures above were written by ``make ir-maps`` on the build of run r29, whose sign-off
 folders are the default ``FLAT_SLICE_RUN`` and ``FLAT_TOP_RUN``.

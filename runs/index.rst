@@ -299,3 +299,13 @@ cell and macro area inside the core.
      - 0
      - 4,007 (slice); 6,697 (top)
      - `r28 <r28_release_1_1.rst>`_
+   * - r29
+     - slice, top
+     - the epoch's joint-reset repair, the top laid out again (slice unchanged), four input-port clock trials not taken; both SIGNOFF PASS with --record, every own check passing, the input-port hold target open
+     - +135.7 (slice); +62.4 (top); +41.1 (flat)
+     - 0
+     - +13.6 (slice); +13.2 (top); +13.3 (flat)
+     - 0
+     - 0
+     - 4,007 (slice); 6,773 (top)
+     - `r29 <r29_epoch_repair.rst>`_

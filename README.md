@@ -10,24 +10,78 @@ the AXI4-Lite registers.
 
 ![dcoh_top routed](doc/images/dcoh_top_final.png)
 
-The routed top of release 1.1 (run r28): slices 0 and 1 in the south row, slices 2 and 3
+The routed top of release 1.2 (run r29): slices 0 and 1 in the south row, slices 2 and 3
 above them mirrored, the spine with the two recall SRAMs between the rows, and the M8 and M9
 mesh over everything. The routed slice is in `doc/images/dcoh_slice_final.png`. The static IR
 drop at peak power is in `doc/images/dcoh_slice_ir.png` (the slice), `doc/images/dcoh_top_ir.png`
 (the spine's cells, and each slice as the one point that carries its current) and
 `doc/images/dcoh_agent_ir.png` (the agent flat: each slice's own map at its place and
-orientation, raised by the top's drop at its feed point), all three from run r27, whose
-layouts release 1.1 rebuilds.
+orientation, raised by the top's drop at its feed point), all three from run r29, whose
+layouts release 1.2 rebuilds.
+
+## Release 1.2
+
+Release 1.2 is commit c5962db, tagged `v1.2`. Both levels are signed off there from a fresh
+clone with an empty build folder and the locked testbench: `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` built both levels to GDS and gave SIGNOFF PASS at the slice and then
+at the top under the release bars, every own check of `make checks` passed or, for the one
+target listed in `signoff/pending`, printed OPEN, and `make handoff` built the hand-off views
+(run r30). The figures in `runs/signoff.csv` were written by a `--record` run of their own on
+the same RTL, constraints and flow (r29), whose layouts the release rebuilt. Later commits
+change only records and documents.
+
+What changed since 1.1:
+
+- RTL: the epoch reads 0 after a reset in which the core and register domains were both in
+  reset at one `clk` edge, wherever their releases fall, as the interface specification
+  (Resets) gives. In 1.1 the release that ended such a reset flipped it, so `STATUS` read
+  0x5 after power-up and every ownership tag carried epoch 1; the locked testbench now checks
+  the epoch after power-up, and `make check-epoch` reads it after joint resets released
+  together, 60 cycles apart in either order and overlapping, and after resets of one domain
+  alone. The top gains one register; the slice's RTL and layout are 1.1's byte for byte.
+- Checks: the floorplan check (halos, pin sides, macro orientation, routing layers, M6 band)
+  now runs on both levels' final layouts in `make checks`, so the top is held to its pin
+  sides, its mirrored north row and the recall SRAMs' orientation; CI places the top on the
+  placed slice's views and runs its placed floorplan check. Growth targets honour the
+  project's rows in `signoff/pending`.
+- Documents: the interface specification states the order across ports, the cycle of
+  `mc_credit_init`, what a write to `STATUS` and an event in a counter's clear cycle do, the
+  wait after `wrstn`, and that the top holds `h2d_req_ready` low until it leaves its BIST
+  state.
+
+| target of release 1.1 (`make check-growth-targets`) | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|
+| scan-path hold buffers in the agent, at most 1,000 | 13,089 | 384 | 400 |
+| hold buffers behind the top's input ports, at most 1,100 | 1,990 | 994 | 1,485 (open) |
+| routed cells in the agent, at most 146,500 | 158,180 | 142,531 | 142,778 |
+
+The input-port target is open in 1.2 (Known weaknesses). The top's new layout has a clock
+tree of 1,084 cells where 1.1's had 1,456, and on it the gate of the host data beats'
+registers cannot move ahead without putting the same hold on the wires after them. Setup at
+the top is +62.4 ps (1.1: +114.6, 1.0: +97.3) and flat +41.1 ps (1.1: +101.1); the worst
+path runs from `h2d_req_valid` to the enable of a snoop slot's clock gate, which is clocked
+ahead with the port registers. Hold, static IR, outlines, coverage and mutant figures are as
+in 1.1.
+
+What is closed: every target of the specification in the table of targets below, both levels
+signed off under the release bars, the hand-off views built from a clean checkout, the grid
+definition (`doc/power_grid.rst`) with its table of built straps checked against the
+layouts, and the integration notes (`doc/integration.rst`). What is open: release 1.1's target
+for hold buffers behind the top's input ports, listed in `signoff/pending` with its best
+figure and what limits it, and the weaknesses listed under Known weaknesses. None of them
+fails a check of the sign-off command, and the open target is the one item that `make
+checks` prints OPEN.
 
 ## Release 1.1
 
-Release 1.1 is commit 3c165b9, tagged `v1.1`. Both levels are signed off there from a
+Release 1.1 is commit 3c165b9, tagged `v1.1`, and it stays buildable. Both levels are signed off there from a
 fresh clone with an empty build folder and the locked testbench: `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` built both levels to GDS and gave SIGNOFF PASS at the slice and then
 at the top under the release bars, every own check of `make checks` passed, and `make
 handoff` built 43 hand-off views, each level's scan chain order among them (run r28). The figures
 in `runs/signoff.csv` were written by a `--record` run of their own at commit 9d26fbf, whose
-layouts are the release's (r27). Later commits change only records and documents.
+layouts are the release's (r27). The commits after it up to ffe8cfb change only records and
+documents.
 
 What changed since 1.0 is layout only; the RTL, the constraints, the testbench and the grid are
 those of 1.0:
@@ -66,12 +120,6 @@ r24, with its figures recorded at the same commit in r25). Its layouts are byte 
 of runs r19 and r20. Record r21 counts each unit's cells at synthesis and the cells that
 layout adds, by class, and diagnoses the hold buffers that release 1.1 removes.
 
-What is closed: every target of the tables above and below, both levels signed off under the
-release bars, the hand-off views built from a clean checkout, the grid definition
-(`doc/power_grid.rst`) with its table of built straps checked against the layouts, and the
-integration notes (`doc/integration.rst`). What is open is listed under Known weaknesses:
-none of it fails a check of the sign-off command or of the project.
-
 RTL freeze was declared at commit 22603ad. Since then an RTL change needs a reason from a
 report, a review row or a failing test, and CI runs coverage. Three changes were made after it,
 each proved equal to its netlists by the sign-off equivalence checks with `scan_en` at 0:
@@ -84,62 +132,63 @@ eight, one gate a group, for the bench time that r17's sign-off reports gave as 
 
 ## Targets and results
 
-Figures come from the release runs (r28) unless the row names another run
-(`runs/index.rst`). Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, hold at
-the fast one, both from the sign-off command.
+Figures come from the recorded runs of release 1.2 (r29), whose layouts the release run r30
+rebuilt, unless the row names another run (`runs/index.rst`). Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, hold at the fast one, both from the sign-off command.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | slack >= 0 at 1.176 ns | slice +135.7 ps, top +114.6 ps, in every mode and corner | r28 |
-| hold | >= 0 | slice +13.6 ps, top +13.4 ps | r28 |
-| flat timing, four slices in the top | >= 0 | setup +101.1 ps, hold +13.0 ps | r28 |
-| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r28 |
-| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r28 |
-| static IR at peak power, top | <= 1.8% | VDD 1.53%, VSS 1.63% (estimate, SRAM power from Liberty) | r28 |
-| static IR at peak power, slice | <= 0.6% | VDD 0.53%, VSS 0.55% (estimate) | r28 |
-| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 2.06%, VSS 2.18% at peak; 2.58% and 2.72% at 1.25 x (estimate) | r28 |
-| power at peak | | 90.7 mW for the agent, 18.3 mW a slice, leakage 0.40 mW a slice and 0.31 mW in the spine (estimate) | r28 |
-| slice outline | at most 11,500 um2, near square, 53% | 106.016 um square, 11,239 um2, 52.4% routed | r28 |
-| top outline, channel | at most 67,500 um2, channel <= 12 um | 223.328 x 294.688 um, 65,812 um2, channel 10.144 um | r28 |
-| SLVT share | <= 32% of cells | slice 1.9%, top 6.1% | r28 |
-| clock skew | `csr_clk` within 50 ps of `clk` | `csr_clk` 22.7 ps later (slow) and 17.9 ps earlier (fast) than `clk` on average; worst pair 73.7 ps | r28 |
-| cells | about 112,000 as placed | 142,531 routed (4 x 25,338 + 41,179); 115,356 buffers and ties aside (sign-off) | r28 |
-| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r28 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r28 |
-| mutants, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 18 of 20 (90%) | r28 |
-| bench time | at most twelve runs, under 40 s together | eleven runs, 226,225 cycles: 12.2 s in the slice's sign-off run, 11.4 s in the top's | r28 |
+| core clock, setup | slack >= 0 at 1.176 ns | slice +135.7 ps, top +62.4 ps, in every mode and corner | r29 |
+| hold | >= 0 | slice +13.6 ps, top +13.2 ps | r29 |
+| flat timing, four slices in the top | >= 0 | setup +41.1 ps, hold +13.3 ps | r29 |
+| sustained throughput | >= 3.96 requests a cycle | 4.000 (`+test=workload`) | r29 |
+| device-bias read latency | <= 9 cycles | 6 (`+test=latency`) | r29 |
+| static IR at peak power, top | <= 1.8% | VDD 1.53%, VSS 1.63% (estimate, SRAM power from Liberty) | r29 |
+| static IR at peak power, slice | <= 0.6% | VDD 0.53%, VSS 0.55% (estimate) | r29 |
+| flat static IR | <= 2.4% at peak, 3% at 1.25 x peak | VDD 2.06%, VSS 2.18% at peak; 2.58% and 2.72% at 1.25 x (estimate) | r29 |
+| power at peak | | 90.2 mW for the agent, 18.3 mW a slice, leakage 0.40 mW a slice and 0.28 mW in the spine (estimate) | r29 |
+| slice outline | at most 11,500 um2, near square, 53% | 106.016 um square, 11,239 um2, 52.4% routed | r29 |
+| top outline, channel | at most 67,500 um2, channel <= 12 um | 223.328 x 294.688 um, 65,812 um2, channel 10.144 um | r29 |
+| SLVT share | <= 32% of cells | slice 1.9%, top 3.4% | r29 |
+| clock skew | `csr_clk` within 50 ps of `clk` | `csr_clk` 4.8 ps earlier (slow) and 16.9 ps earlier (fast) than `clk` on average; worst pair 51.5 ps | r29 |
+| cells | about 112,000 as placed | 142,778 routed (4 x 25,338 + 41,426); 115,287 buffers and ties aside (sign-off) | r29 |
+| coverage | 90% of lines and branches | slice 99.6% and 98.8%; top 99.8% and 99.2% | r29 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%); 18 of 20 (90%) | r29 |
+| mutants, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%); 18 of 20 (90%) | r29 |
+| bench time | at most twelve runs, under 40 s together | eleven runs: 9.6 s in the slice's sign-off run, 13.0 s in the top's | r29 |
 
-The plan's sizes were estimates. At synthesis the slice has 21,150 cells and the top 30,812
-of its own; `doc/plan.rst` (Levels and units) gives each unit's count against its estimate and
+The plan's sizes were estimates. At synthesis the slice has 21,150 cells and the top 30,743
+of its own (30,812 in 1.1); `doc/plan.rst` (Levels and units) gives each unit's count against its estimate and
 why the far-off ones differ (r21). From synthesis to the routed layout, by class
-(`make check-growth`, release 1.0 on the layouts of r24 and release 1.1 on those of r27):
+(`make check-growth`, release 1.0 on the layouts of r24, release 1.1 on those of r27 and
+release 1.2 on those of r29; the slice of 1.2 is 1.1's):
 
-| added cells | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 |
-|---|---|---|---|---|
-| hold buffers on scan links between registers | 2,180 | 63 | 4,276 | 51 |
-| hold buffers on chain entries from `scan_in` | 22 | 19 | 5 | 5 |
-| hold buffers behind input ports | 286 | 298 | 1,990 | 994 |
-| other hold buffers on functional paths | 257 | 326 | 1,001 | 1,027 |
-| setup repair buffers and inverters, and logic it rebuilt | 3,365 | 2,618 | 4,769 | 4,728 |
-| electrical repair buffers | 83 | 71 | 104 | 130 |
-| clock tree buffers and inverters | 601 | 601 | 839 | 1,456 |
-| `scan_en` tree | 220 | 254 | 287 | 267 |
-| port buffers | 256 | 256 | 2,162 | 2,161 |
-| tie cells | 76 | 76 | 4 | 4 |
-| synthesized cells removed | -423 | -394 | -361 | -456 |
-| routed cells | 28,073 | 25,338 | 45,888 | 41,179 |
+| added cells | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | top 1.2 |
+|---|---|---|---|---|---|
+| hold buffers on scan links between registers | 2,180 | 63 | 4,276 | 51 | 71 |
+| hold buffers on chain entries from `scan_in` | 22 | 19 | 5 | 5 | 1 |
+| hold buffers behind input ports | 286 | 298 | 1,990 | 994 | 1,485 |
+| other hold buffers on functional paths | 257 | 326 | 1,001 | 1,027 | 1,312 |
+| setup repair buffers and inverters, and logic it rebuilt | 3,365 | 2,618 | 4,769 | 4,728 | 4,347 |
+| electrical repair buffers | 83 | 71 | 104 | 130 | 152 |
+| clock tree buffers and inverters | 601 | 601 | 839 | 1,456 | 1,084 |
+| `scan_en` tree | 220 | 254 | 287 | 267 | 377 |
+| port buffers | 256 | 256 | 2,162 | 2,161 | 2,157 |
+| tie cells | 76 | 76 | 4 | 4 | 4 |
+| synthesized cells removed | -423 | -394 | -361 | -456 | -307 |
+| routed cells | 28,073 | 25,338 | 45,888 | 41,179 | 41,426 |
 
 The setup repair buffers that drive only scan inputs fell from 690 to 147 in the slice and
 from 537 to 225 in the top. Most of those left take a scan input's load off a register output
-that a functional path needs fast (r26). The top's clock tree grew by 617 cells at the same settings, most
-of them leaf buffers under clock gates, on a placement that the new slice views changed; r26
-did not find why.
+that a functional path needs fast (r26). The top's clock tree grew by 617 cells at the same
+settings in 1.1, most of them leaf buffers under clock gates, on a placement that the new slice
+views changed; r26 did not find why. In 1.2 it has 1,084, at the same settings again (r29).
 
 ## Known weaknesses
 
-- Bench time. The eleven runs simulate 226,225 cycles in 10.2 s (slice's run) and
-  12.2 s (top's run) of the 40 s that the bench is held to on the machine of r27
-  (`rtl_simulation_s`), and in 23.9 s and 27.9 s on the machine of r24, against 37.8 s and
+- Bench time. The eleven runs take 9.6 s (slice's run) and 13.0 s (top's run) of the 40 s
+  that the bench is held to on the machine of r29 (`rtl_simulation_s`), 10.2 s and 12.2 s on
+  that of r27, and 23.9 s and 27.9 s on the machine of r24, against 37.8 s and
   30.8 s in r19 and r20. The figure moves with the machine and its load: the old
   bench gave 28.1 s alone and 29.1 s and 31.9 s beside other runs (r22, r23). Commit c868180
   keyed the bench's six tables of line states and times by granule instead of by line, which
@@ -149,8 +198,8 @@ did not find why.
   with register enables in place of the tracker's and flip pointers' gates took 18.2 s
   against 25.6 s; it was not made, since the bench meets its bar and an RTL change would
   need a new layout and sign-off of both levels.
-- The mutants that survive (`signoff help function`, mutants) in r27 are the same as in r19,
-  r20 and r24, and they are explained by reading the RTL, not by proof: at the slice, an extra read of
+- The mutants that survive (`signoff help function`, mutants) in r29 are the same as in r19,
+  r20, r24 and r27 (the top's draw numbers the last one 99 since r29, 98 before), and they are explained by reading the RTL, not by proof: at the slice, an extra read of
   bias bank 0 on bank-1 lookups, whose data no output uses (4); tracker entry 15's granule
   clock inverted, which loads the same value half a cycle early into a free entry (9); the
   BIST drain count kept between BIST entries, where `level_idle` already covers the last
@@ -161,22 +210,33 @@ did not find why.
   in slice 3 never set (0) and bit 0 of entry 29's outstanding count in slice 3 stuck at 0
   (27), which need a snoop or a count at that entry in slice 3, where the bench runs few
   flips; March started on leaving BIST from the drain state (93); and slice 3's intake in its
-  March state, where snoops already wait for `level_idle` (98).
+  March state, where snoops already wait for `level_idle` (99).
 - The random run (`+test=random`) reports 3.43 requests a cycle, short of the four that the
   plan expected. A port whose newest request finds its queue to that slice full holds it in
   the skid register and takes nothing else, so requests for idle slices wait behind it
   (`doc/integration.rst`, Throughput and latency).
-- Hold buffers. Release 1.0 had 18,252 hold buffers in its 158,180 routed cells (4 x 2,745
-  in the slices and 7,272 in the top, r21), 13,089 of them in front of scan inputs. Release
-  1.1 has 4,901 (4 x 706 and 2,077): 384 on scan paths and 4,517 on functional ones, 994 of
-  these behind the top's inputs (r27). Six of the slice's nine chain entries from `scan_in`
-  still need hold buffers, since the first register is where the tree puts it. The input-port
-  target was met on the last of seven layouts (r26), and others of similar settings gave 1,125
-  to 1,384, so the figure moves with placement by about 200 buffers.
-- The top's clock tree has 1,456 cells where 1.0 had 839, at the same settings (r26), and
-  the skew of `clk` at the top's registers is 71.8 ps at the slow corner (own skew check, r27)
-  with the input-port registers up to 50 ps ahead of the mean. The cause of the larger tree
-  was not found.
+- Hold buffers behind the top's input ports: 1,485 in 1.2 against the target of at most
+  1,100 that release 1.1 met with 994, so the target is open (`signoff/pending`, r29). The
+  minimum input delays count from the mean clock arrival with no common-path credit, and the
+  flow moves the clocks of the registers behind the accelerator and host inputs ahead of the
+  mean to pay for it (`flow/port_clocks.tcl`). On 1.2's tree the gate of the 264 host data
+  beat registers hangs 175 ps above them and moves only by whole levels of 45 to 50 ps. The
+  beats feed the recall buffer's staging registers by wire, and those the SRAMs' write data,
+  so each move tried put the hold on the wires after the beats: moving the beats alone (with
+  scan inputs left out of the move's measure) gave 1,045 behind the inputs but 1,266 more
+  functional hold buffers in all, on the staging registers' inputs among others, and moving
+  the staging registers and SRAMs along gave 996 but 1,922 more, on the memory ports'
+  registers, which take the SRAMs' read data, among others. Those layouts were not taken; the trials are
+  kept as patches in `runs/` (r29). Release 1.0 had 18,252 hold buffers in its 158,180 routed
+  cells, 13,089 of them in front of scan inputs (r21); 1.1 had 4,901 (r27); 1.2 has 5,693 (4
+  x 706 and 2,869): 400 on scan paths and 5,293 on functional ones. Six of the slice's nine
+  chain entries from `scan_in` still need hold buffers, since the first register is where the
+  tree puts it.
+- The top's clock tree has 1,084 cells in 1.2, 1,456 in 1.1 and 839 in 1.0, at the same
+  settings, and the skew of `clk` at the top's registers is 76.3 ps at the slow corner (own
+  skew check, r29) with the input-port registers up to 50 ps ahead of the mean. What makes the
+  tree builder's result move this much with placement was not found; it moves the input-port
+  hold figure above by hundreds of buffers.
 - The ECO stage's clock-slew target (`CLOCK_SINK_SLEW`, 62 ps) is set at the slow corner,
   while sign-off judges 60 ps at the typical one. On the long, wire-dominated branches where
   it acts, the typical slew is only about 10% under the slow one (r17's ECO commits), so the
@@ -204,17 +264,19 @@ The test command is
 which `.ci/run` calls. It runs two lanes side by side: the sign-off command's lock, design,
 bench, coverage and mutant checks in one, and in the other the slice through synthesis,
 floorplan, grid and placement with its floorplan and scan checks, the equivalence of the
-placed slice to its RTL, and the early sign-off of both levels. Each line of output carries
-its lane's name, and CI closes with a count of passed and failed steps. `.ci/run` passed in a
-fresh clone of commit 08433c1 (the flow of release 1.1) with an empty `HOME` in 459 s on 8
-threads a lane, 12 steps, and in 657 s for release 1.0 on the machine of r25. Other targets:
+placed slice to its RTL, the early sign-off of both levels, and the top placed on the placed
+slice's views with its floorplan check (pin sides, macro orientation, halos, layers,
+utilization and chains). Each line of output carries its lane's name, and CI closes with a
+count of passed and failed steps; it leaves no step out. `.ci/run` passed in a fresh clone of commit 48226b7 with an empty
+`HOME` in 475 s on 8 threads a lane, 14 steps (r29), and in 459 s for release 1.1 (12 steps,
+without the top). Other targets:
 
 | target | what it makes |
 |---|---|
 | `make route` | both levels through routing, fill and GDS, slice first, with the slice's views for the top |
 | `make signoff` | every level to GDS, the sign-off command on each, slice first, then `make checks`; with `SIGNOFF_FLAGS=--record` the runs write their figures to `runs/signoff.csv`, and with `SIGNOFF_FLAGS=--release` they apply the release bars and compare their figures with it (the command takes one of the two at a time) |
 | `make handoff` | `build/handoff/` with the views that chip integration reads, listed in `MANIFEST.tsv` and `SUMMARY.md`, from the GDS and abstract stages and each level's passing sign-off run, so it follows `make signoff`. A missing, failed or stale run fails it, and an OPEN one is taken only with `HANDOFF_ACCEPT_OPEN=1` (`make handoff-bad` shows the failures) |
-| `make checks` | the project's own checks on the latest layouts: SLVT share, utilization, scan shift, the scan chains traced on the final layouts (their order in `build/checks/<level>/scan_chains.tsv`), four-state reset, skew, flat timing, flat IR, the top's feed points, the slices' reset inputs, the grid against its plan, and the cells that layout added, by class, with the agent's targets for scan-path hold buffers, hold buffers behind the top's input ports and routed cells (which release 1.0 misses) |
+| `make checks` | the project's own checks on the latest layouts: SLVT share, the floorplan of both levels (halos, pin sides, macro orientation, routing layers, M6 band), utilization, scan shift, the scan chains traced on the final layouts (their order in `build/checks/<level>/scan_chains.tsv`), four-state reset, the epoch across resets of the core and register domains (on the RTL), skew, flat timing, flat IR, the top's feed points, the slices' reset inputs, the grid against its plan, and the cells that layout added, by class, with the agent's targets for scan-path hold buffers, hold buffers behind the top's input ports and routed cells (which release 1.0 misses; a target with a row in `signoff/pending` is printed OPEN and does not fail) |
 | `make checks-bad` | each own check on its bad case in `tests/cases`, where it must fail |
 | `make ir-maps` | pictures of the static IR drop from both sign-off runs, and of the agent flat |
 | `make grid-tables` | tables of the built supply straps and vias of both levels, from the final DEFs, in `build/grid/` |
