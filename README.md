@@ -211,10 +211,10 @@ views changed; r26 did not find why. In 1.2 it has 1,084, at the same settings a
   (27), which need a snoop or a count at that entry in slice 3, where the bench runs few
   flips; March started on leaving BIST from the drain state (93); and slice 3's intake in its
   March state, where snoops already wait for `level_idle` (99).
-- The random run (`+test=random`) reports 3.43 requests a cycle, short of the four that the
-  plan expected. A port whose newest request finds its queue to that slice full holds it in
-  the skid register and takes nothing else, so requests for idle slices wait behind it
-  (`doc/integration.rst`, Throughput and latency).
+- The random run (`+test=random`) stays short of four requests a cycle: a port whose newest
+  request finds its queue to that slice full holds it in the skid register and takes nothing
+  else, so requests for idle slices wait behind it. Its rate and the cause are in
+  `doc/integration.rst` (Throughput and latency).
 - Hold buffers behind the top's input ports: 1,485 in 1.2 against the target of at most
   1,100 that release 1.1 met with 994, so the target is open (`signoff/pending`, r29). The
   minimum input delays count from the mean clock arrival with no common-path credit, and the
@@ -227,7 +227,8 @@ views changed; r26 did not find why. In 1.2 it has 1,084, at the same settings a
   functional hold buffers in all, on the staging registers' inputs among others, and moving
   the staging registers and SRAMs along gave 996 but 1,922 more, on the memory ports'
   registers, which take the SRAMs' read data, among others. Those layouts were not taken; the trials are
-  kept as patches in `runs/` (r29). Release 1.0 had 18,252 hold buffers in its 158,180 routed
+  kept as patches in `runs/`, which apply to `flow/port_clocks.tcl` at commit c5962db and run
+  outside the build and CI (r29). Release 1.0 had 18,252 hold buffers in its 158,180 routed
   cells, 13,089 of them in front of scan inputs (r21); 1.1 had 4,901 (r27); 1.2 has 5,693 (4
   x 706 and 2,869): 400 on scan paths and 5,293 on functional ones. Six of the slice's nine
   chain entries from `scan_in` still need hold buffers, since the first register is where the
