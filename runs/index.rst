@@ -309,3 +309,13 @@ cell and macro area inside the core.
      - 0
      - 4,007 (slice); 6,773 (top)
      - `r29 <r29_epoch_repair.rst>`_
+   * - r30
+     - slice, top
+     - release 1.2 at commit c5962db from a fresh clone: both SIGNOFF PASS under the release bars, own checks (the input-port hold target OPEN, as pending), hand-off build
+     - +135.7 (slice); +62.4 (top); +41.1 (flat)
+     - 0
+     - +13.6 (slice); +13.2 (top); +13.3 (flat)
+     - 0
+     - 0
+     - 4,007 (slice); 6,773 (top)
+     - `r30 <r30_release_1_2.rst>`_
