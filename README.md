@@ -268,9 +268,9 @@ floorplan, grid and placement with its floorplan and scan checks, the equivalenc
 placed slice to its RTL, the early sign-off of both levels, and the top placed on the placed
 slice's views with its floorplan check (pin sides, macro orientation, halos, layers,
 utilization and chains). Each line of output carries its lane's name, and CI closes with a
-count of passed and failed steps; it leaves no step out. `.ci/run` passed in a fresh clone of commit 48226b7 with an empty
-`HOME` in 475 s on 8 threads a lane, 14 steps (r29), and in 459 s for release 1.1 (12 steps,
-without the top). Other targets:
+count of passed and failed steps; it leaves no step out. `.ci/run` passed in a fresh clone of commit 2edc54a (release 1.2's
+flow and later records) with an empty `HOME` in 450 s on 8 threads a lane, 14 steps, and in
+459 s for release 1.1 (12 steps, without the top). Other targets:
 
 | target | what it makes |
 |---|---|
