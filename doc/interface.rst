@@ -405,10 +405,11 @@ Every level has a wrapper serial port in the style of IEEE 1500 with a two-bit i
 register (WIR), a one-bit bypass register and a BIST result register. At the top the serial
 path runs from ``wsp_wsi`` through the top's own register, then through slices 0, 1, 2 and 3,
 to ``wsp_wso``. With ``wsp_selectwir`` high the five instruction registers form one path of
-ten bits. The control signals act at the rising edge of ``wrck``. After ``wrstn`` rises,
-every level ignores the controls at the first three rising edges of ``wrck``. ``wsp_wso`` shows bit 0 of
-the register that was selected at the previous rising edge, so a shift sequence starts one
-edge after ``wsp_selectwir`` takes its value (a capture cycle serves). Capture loads the selected
+ten bits. The control signals act at the rising edge of ``wrck``. After ``wrstn`` rises, a
+level may ignore the controls at the first three rising edges of ``wrck``, and it acts on them
+from the fourth. ``wsp_wso`` shows bit 0 of the register that was selected at the previous
+rising edge, so a shift sequence starts one edge after ``wsp_selectwir`` takes its value (a
+capture cycle serves). Capture loads the selected
 register, and the instruction shift register takes the active instruction. Shift moves the
 selected register one bit towards ``wso`` (from the most significant bit end at ``wsi``), and
 update copies the instruction shift register into the active instruction. A tester asserts
